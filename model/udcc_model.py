@@ -572,11 +572,17 @@ class Udcc:
                                             in self.pending_curves[name]]
             self.commit_pending = False
 
+        # The counter stays at 0 while stress is disabled, so the first
+        # enabled frame is a stress frame.
+        enabled = bool(self.active[ADDRESS_STRESS_CONTROL] & 1)
         count = self.frame_counter
         interval = max(self.active[ADDRESS_STRESS_INTERVAL], 1)
-        self.frame_counter = 0 if count + 1 >= interval else count + 1
-        self.stress_frame = bool(self.active[ADDRESS_STRESS_CONTROL] & 1
-                                 and count == 0)
+        if enabled:
+            self.frame_counter = 0 if count + 1 >= interval else count + 1
+        else:
+            count = 0
+            self.frame_counter = 0
+        self.stress_frame = enabled and count == 0
         self.maps_busy = self.stress_frame
         self.update_armed = self.stress_frame
         self.last_line = -1
