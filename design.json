@@ -61,7 +61,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=passthrough +seed=2",
+      "+test=unit_gain +seed=3",
+      "+test=correction +seed=1",
+      "+test=window_origin +seed=1",
+      "+test=commit +seed=1",
+      "+test=stress +seed=1",
+      "+test=gain_accuracy +seed=1",
+      "+test=registers +seed=6",
+      "+test=pixel_reset +seed=4",
+      "+test=register_reset +seed=5",
+      "+test=pixel_reset +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

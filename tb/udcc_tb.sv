@@ -1,0 +1,2282 @@
+// ============================================================================
+// udcc_tb.sv : self-checking top-level testbench of the UDCC block
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module udcc_tb;
+
+    import udcc_tb_pkg::*;
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    logic        in_valid;
+    logic        in_line_start;
+    logic        in_frame_start;
+    logic [59:0] in_codes;
+    logic        out_valid;
+    logic        out_line_start;
+    logic        out_frame_start;
+    logic [9:0]  out_red0;
+    logic [9:0]  out_green0;
+    logic [9:0]  out_blue0;
+    logic [9:0]  out_red1;
+    logic [9:0]  out_green1;
+    logic [9:0]  out_blue1;
+    logic        pix_clk;
+    logic        pix_rst_n;
+    logic        reg_clk;
+    logic        reg_rst_n;
+    logic        reg_req;
+    logic        reg_write;
+    logic [15:0] reg_address;
+    logic [31:0] reg_write_data;
+    logic        reg_ack;
+    logic [31:0] reg_read_data;
+    logic        reg_error;
+    logic        scan_enable;
+    logic        test_mode;
+    logic [7:0]  scan_in;
+    logic [7:0]  scan_out;
+
+    wire [59:0] out_codes = {out_blue1, out_green1, out_red1, out_blue0, out_green0, out_red0};
+
+    udcc dut (
+        .in_valid       (in_valid),
+        .in_line_start  (in_line_start),
+        .in_frame_start (in_frame_start),
+        .in_red0        (in_codes[9:0]),
+        .in_green0      (in_codes[19:10]),
+        .in_blue0       (in_codes[29:20]),
+        .in_red1        (in_codes[39:30]),
+        .in_green1      (in_codes[49:40]),
+        .in_blue1       (in_codes[59:50]),
+        .out_valid      (out_valid),
+        .out_line_start (out_line_start),
+        .out_frame_start(out_frame_start),
+        .out_red0       (out_red0),
+        .out_green0     (out_green0),
+        .out_blue0      (out_blue0),
+        .out_red1       (out_red1),
+        .out_green1     (out_green1),
+        .out_blue1      (out_blue1),
+        .pix_clk        (pix_clk),
+        .pix_rst_n      (pix_rst_n),
+        .reg_clk        (reg_clk),
+        .reg_rst_n      (reg_rst_n),
+        .reg_req        (reg_req),
+        .reg_write      (reg_write),
+        .reg_address    (reg_address),
+        .reg_write_data (reg_write_data),
+        .reg_ack        (reg_ack),
+        .reg_read_data  (reg_read_data),
+        .reg_error      (reg_error),
+        .scan_enable    (scan_enable),
+        .test_mode      (test_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ========================================================================
+    // Settings and failure reporting
+    // ========================================================================
+
+    string        test_name;
+    int           seed;
+    real          pix_period = 0;
+    real          reg_period = 0;
+    real          reg_phase = 0;
+    random_source rng;
+
+    int    error_count = 0;
+    string first_error = "";
+    string context_text = "";
+
+    task automatic fail(string text);
+        string reason;
+        reason = context_text == "" ? text : {context_text, ": ", text};
+        error_count++;
+        if (error_count == 1)
+            first_error = reason;
+        if (error_count <= 20)
+            $display("ERROR %0t ns: %s", $realtime, reason);
+        if (error_count >= 50)
+            finish_bench();
+    endtask
+
+    task automatic note(string text);
+        $display("NOTE %0t ns: %s", $realtime, text);
+    endtask
+
+    // ========================================================================
+    // Clocks and edge bookkeeping
+    // ========================================================================
+
+    int pix_edges = 0;
+    int reg_edges = 0;
+    bit pix_pin_sample [64];
+    bit reg_pin_sample [64];
+    bit pix_test_sample [64];
+    bit reg_test_sample [64];
+
+    initial begin
+        pix_clk = 1'b0;
+        reg_clk = 1'b0;
+        if (!$value$plusargs("period_ns=%f", pix_period))
+            pix_period = 12.5;
+        reg_period = 50.0;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        rng = new(seed);
+        reg_phase = real'(rng.below(50000)) / 1000.0;
+        fork
+            forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+            begin
+                #(reg_phase);
+                forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+            end
+        join_none
+    end
+
+    // Pins change only at falling edges, so the rising edge sees them settled.
+    always @(posedge pix_clk) begin
+        pix_edges = pix_edges + 1;
+        pix_pin_sample[pix_edges & 63] = pix_rst_n;
+        pix_test_sample[pix_edges & 63] = test_mode;
+    end
+
+    always @(posedge reg_clk) begin
+        reg_edges = reg_edges + 1;
+        reg_pin_sample[reg_edges & 63] = reg_rst_n;
+        reg_test_sample[reg_edges & 63] = test_mode;
+    end
+
+    // The logic holds its reset state from edge e + 2 to r + 1, or with
+    // test_mode from e to r - 1, where the synchronizer is bypassed.
+    function automatic bit pix_logic_reset(int edge_index);
+        if (edge_index - 2 < 1)
+            return 1'b1;
+        if (pix_test_sample[edge_index & 63])
+            return !pix_pin_sample[edge_index & 63];
+        return !pix_pin_sample[(edge_index - 2) & 63];
+    endfunction
+
+    function automatic bit reg_logic_reset(int edge_index);
+        if (edge_index - 2 < 1)
+            return 1'b1;
+        if (reg_test_sample[edge_index & 63])
+            return !reg_pin_sample[edge_index & 63];
+        return !reg_pin_sample[(edge_index - 2) & 63];
+    endfunction
+
+    task automatic pix_cycles(int count);
+        repeat (count) @(negedge pix_clk);
+    endtask
+
+    task automatic reg_cycles(int count);
+        repeat (count) @(negedge reg_clk);
+    endtask
+
+    // at a falling edge, wait until the next one precedes edge target
+    task automatic until_pix_edge(int target);
+        while (pix_edges < target - 1)
+            @(negedge pix_clk);
+    endtask
+
+    function automatic int reset_cycles();
+        return int'($ceil(200.0 / pix_period));
+    endfunction
+
+    // ========================================================================
+    // Bench model of the pixel-side state
+    // ========================================================================
+
+    localparam int MODE_MODEL = 0;
+    localparam int MODE_GIVEN = 1;
+    localparam int MODE_ANY   = 2;
+
+    // pending copies
+    logic [31:0] pending_control [16'h0010:16'h0020];
+    int          pending_knot [3][3][KNOTS];
+    bit          pending_knot_known [3];
+
+    // active copies
+    bit          active_enable = 0;
+    int          active_window_x = 0;
+    int          active_window_y = 0;
+    int          active_degamma [3][KNOTS];
+    int          active_regamma [3][KNOTS];
+    bit          active_curves_known = 0;
+    bit          commit_pending = 0;
+
+    // maps and their access state
+    logic [63:0] gain_map [TILES];
+    bit          gain_known [TILES];
+    logic [31:0] stress_map [3][TILES];
+    bit          stress_known [3][TILES];
+    int          map_select = 0;
+    int          map_tile = 0;
+    bit          map_half = 0;
+    logic [31:0] map_write_low;
+    logic [63:0] map_read_word;
+    bit          map_read_known = 0;
+
+    // position
+    bit          position_known = 0;
+    int          position_column = 0;
+    int          position_line = 0;
+
+    task automatic reset_pixel_model();
+        for (int address = 16'h0010; address <= 16'h0020; address++)
+            pending_control[address] = control_reset(16'(address));
+        active_enable   = 1'b0;
+        active_window_x = 0;
+        active_window_y = 0;
+        commit_pending  = 1'b0;
+        position_known  = 1'b0;
+        map_select      = 0;
+        map_tile        = 0;
+        map_half        = 1'b0;
+        map_read_known  = 1'b0;
+    endtask
+
+    task automatic load_commit();
+        active_enable   = pending_control[CONTROL][0];
+        active_window_x = int'(pending_control[WINDOW_X] & 32'h7FC);
+        active_window_y = int'(pending_control[WINDOW_Y] & 32'hFFF);
+        for (int color = 0; color < 3; color++)
+            for (int i = 0; i < KNOTS; i++) begin
+                active_degamma[color][i] = pending_knot[0][color][i];
+                active_regamma[color][i] = pending_knot[1][color][i];
+            end
+        active_curves_known = pending_knot_known[0] && pending_knot_known[1];
+        commit_pending      = 1'b0;
+    endtask
+
+    function automatic bit in_window(int column, int line);
+        return line >= active_window_y && line <= active_window_y + 127 &&
+               2 * column >= active_window_x && 2 * column <= active_window_x + 126;
+    endfunction
+
+    // expected output of a corrected pair, per the interface specification
+    function automatic bit model_pair(logic [59:0] codes, int column, int line, output logic [59:0] result);
+        int tile_column;
+        int tile_row;
+        int row_place;
+        int rows [2];
+        int row_weights [2];
+        int columns [2];
+        int column_weights [2];
+        int gain_sum;
+        int offset_sum;
+        int gain;
+        int offset;
+        int gain_term;
+        int offset_term;
+        int code;
+        int linear;
+        int corrected;
+        longint difference;
+        tile_column = (2 * column - active_window_x) / 4;
+        tile_row    = (line - active_window_y) / 4;
+        row_place   = (line - active_window_y) % 4;
+        tile_weights(tile_row, row_place, rows[0], rows[1], row_weights[0], row_weights[1]);
+        if (!active_curves_known)
+            return 1'b0;
+        for (int pixel = 0; pixel < 2; pixel++) begin
+            tile_weights(tile_column, (2 * column + pixel - active_window_x) % 4, columns[0], columns[1],
+                         column_weights[0], column_weights[1]);
+            for (int a = 0; a < 2; a++)
+                for (int b = 0; b < 2; b++)
+                    if (!gain_known[rows[b] * 32 + columns[a]])
+                        return 1'b0;
+            for (int color = 0; color < 3; color++) begin
+                gain_sum   = 0;
+                offset_sum = 0;
+                for (int a = 0; a < 2; a++)
+                    for (int b = 0; b < 2; b++) begin
+                        tile_terms(gain_map[rows[b] * 32 + columns[a]], color, gain_term, offset_term);
+                        gain_sum   += column_weights[a] * row_weights[b] * gain_term;
+                        offset_sum += column_weights[a] * row_weights[b] * offset_term;
+                    end
+                gain       = (gain_sum + 32) >> 6;
+                offset     = offset_sum;
+                code       = lane_code(codes, pixel * 3 + color);
+                linear     = degamma(code, active_degamma[color]);
+                corrected  = clamp(((longint'(linear) * gain + 2048) >>> 12) + offset, 0, 65535);
+                difference = (longint'(code) <<< 16) + regamma(corrected, active_regamma[color])
+                             - regamma(linear, active_regamma[color]) + 32768;
+                result[(pixel * 3 + color) * 10 +: 10] = 10'(clamp(difference >>> 16, 0, 1023));
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // ========================================================================
+    // Pixel stream driver and output checker
+    // ========================================================================
+
+    typedef struct {
+        bit          valid;
+        bit          line_start;
+        bit          frame_start;
+        logic [59:0] codes;
+        logic [59:0] given;
+        int          mode;
+        int          tag;
+        int          not_before;
+    } cycle_t;
+
+    typedef struct {
+        int          edge_index;
+        bit          line_start;
+        bit          frame_start;
+        logic [59:0] codes;
+        logic [59:0] expected;
+        bit          check;
+        bit          corrected;
+        int          line;
+        int          column;
+    } pair_t;
+
+    typedef struct {
+        bit          valid;
+        bit          line_start;
+        bit          frame_start;
+        logic [59:0] codes;
+    } sample_t;
+
+    cycle_t  stream_queue [$];
+    pair_t   flight [$];
+    sample_t history [64];
+
+    int  tag_edge [int];
+    bit  commit_hold = 0;
+    bit  background = 0;
+    int  background_column = 0;
+    int  background_line = 0;
+    int  background_line_pairs = 0;
+    int  background_frame_lines = 0;
+    int  check_from_edge = 0;
+    bit  idle_markers = 0;
+
+    // statistics
+    int  pairs_taken = 0;
+    int  pairs_out = 0;
+    int  pairs_corrected = 0;
+    int  pairs_model_checked = 0;
+    int  pairs_unchecked = 0;
+    int  max_latency = 0;
+    int  run_length = 0;
+    int  run_start = 0;
+    int  best_run_length = 0;
+    int  best_run_start = 0;
+    int  cross_check_differences = 0;
+    bit  cross_check = 0;
+
+    task automatic push_cycle(bit valid, bit line_start, bit frame_start, logic [59:0] codes,
+                              int mode = MODE_MODEL, logic [59:0] given = '0, int tag = 0,
+                              int not_before = 0);
+        cycle_t entry;
+        entry.valid       = valid;
+        entry.line_start  = line_start;
+        entry.frame_start = frame_start;
+        entry.codes       = codes;
+        entry.given       = given;
+        entry.mode        = mode;
+        entry.tag         = tag;
+        entry.not_before  = not_before;
+        stream_queue.push_back(entry);
+    endtask
+
+    function automatic logic [59:0] random_codes();
+        logic [31:0] high;
+        logic [31:0] low;
+        high = rng.next();
+        low  = rng.next();
+        return {high[27:0], low};
+    endfunction
+
+    task automatic push_idle(int count);
+        for (int i = 0; i < count; i++)
+            push_cycle(1'b0, 1'b0, 1'b0, random_codes());
+    endtask
+
+    // frame of random codes with fixed geometry
+    task automatic push_frame(int line_pairs, int lines, int hblank, int mode = MODE_MODEL, int tag = 0,
+                              int not_before = 0);
+        for (int line = 0; line < lines; line++) begin
+            for (int column = 0; column < line_pairs; column++)
+                push_cycle(1'b1, column == 0, column == 0 && line == 0, random_codes(), mode, '0,
+                           (column == 0 && line == 0) ? tag : 0, (column == 0 && line == 0) ? not_before : 0);
+            push_idle(hblank);
+        end
+    endtask
+
+    // the generated stream starts a new frame, so that every line keeps
+    // the same number of pairs
+    task automatic start_background();
+        background_column = 0;
+        background_line   = 0;
+        background        = 1'b1;
+    endtask
+
+    task automatic wait_stream_empty();
+        while (stream_queue.size() != 0)
+            @(negedge pix_clk);
+    endtask
+
+    task automatic wait_flight_empty();
+        wait_stream_empty();
+        while (flight.size() != 0)
+            @(negedge pix_clk);
+        pix_cycles(2);
+    endtask
+
+    function automatic cycle_t background_cycle();
+        cycle_t entry;
+        entry.codes = random_codes();
+        entry.mode  = MODE_MODEL;
+        entry.tag   = 0;
+        entry.not_before = 0;
+        entry.given = '0;
+        entry.valid = rng.below(4) != 0;
+        entry.line_start  = idle_markers ? rng.below(8) == 0 : 1'b0;
+        entry.frame_start = idle_markers ? rng.below(16) == 0 : 1'b0;
+        if (entry.valid) begin
+            entry.line_start  = background_column == 0;
+            entry.frame_start = background_column == 0 && background_line == 0;
+            background_column++;
+            if (background_column == background_line_pairs) begin
+                background_column = 0;
+                background_line++;
+                if (background_line == background_frame_lines)
+                    background_line = 0;
+            end
+        end
+        return entry;
+    endfunction
+
+    task automatic drive_next(int edge_index);
+        cycle_t  entry;
+        sample_t sample;
+        pair_t   pair;
+        bit      taken;
+        bit      corrected;
+        logic [59:0] modelled;
+
+        if (stream_queue.size() != 0 && stream_queue[0].not_before <= edge_index &&
+            !(commit_hold && stream_queue[0].valid && stream_queue[0].frame_start)) begin
+            entry = stream_queue.pop_front();
+        end else if (background && !commit_hold && stream_queue.size() == 0) begin
+            entry = background_cycle();
+        end else begin
+            entry.valid       = 1'b0;
+            entry.line_start  = idle_markers ? rng.below(6) == 0 : 1'b0;
+            entry.frame_start = idle_markers ? rng.below(12) == 0 : 1'b0;
+            entry.codes       = random_codes();
+            entry.mode        = MODE_MODEL;
+            entry.tag         = 0;
+        end
+
+        in_valid       <= entry.valid;
+        in_line_start  <= entry.line_start;
+        in_frame_start <= entry.frame_start;
+        in_codes       <= entry.codes;
+
+        sample.valid       = entry.valid;
+        sample.line_start  = entry.line_start;
+        sample.frame_start = entry.frame_start;
+        sample.codes       = entry.codes;
+        history[edge_index & 63] = sample;
+        if (entry.tag != 0)
+            tag_edge[entry.tag] = edge_index;
+
+        // pairs still in the pipeline when the logic enters reset are lost
+        if (test_mode ? !pix_rst_n : pix_logic_reset(edge_index)) begin
+            while (flight.size() != 0 && flight[flight.size() - 1].edge_index >= edge_index - 9)
+                void'(flight.pop_back());
+            reset_pixel_model();
+            return;
+        end
+
+        taken = entry.valid;
+        if (!taken)
+            return;
+        pairs_taken++;
+        if (entry.frame_start) begin
+            if (commit_pending)
+                load_commit();
+            position_known  = 1'b1;
+            position_line   = 0;
+            position_column = 0;
+        end else if (entry.line_start) begin
+            position_line++;
+            position_column = 0;
+        end else begin
+            position_column++;
+        end
+
+        corrected = position_known && active_enable && in_window(position_column, position_line);
+        pair.edge_index  = edge_index;
+        pair.line_start  = entry.line_start;
+        pair.frame_start = entry.frame_start;
+        pair.codes       = entry.codes;
+        pair.corrected   = corrected;
+        pair.line        = position_known ? position_line : -1;
+        pair.column      = position_column;
+        pair.check       = 1'b1;
+        pair.expected    = entry.codes;
+        if (corrected)
+            pairs_corrected++;
+        if (entry.mode == MODE_GIVEN) begin
+            pair.expected = entry.given;
+            if (cross_check) begin
+                if (corrected) begin
+                    if (model_pair(entry.codes, position_column, position_line, modelled)) begin
+                        pairs_model_checked++;
+                        if (modelled != entry.given) begin
+                            cross_check_differences++;
+                            if (cross_check_differences <= 5)
+                                note($sformatf("out.hex %s, bench model %s at line %0d pair %0d", show_codes(entry.given),
+                                               show_codes(modelled), position_line, position_column));
+                        end
+                    end
+                end else if (entry.given != entry.codes) begin
+                    cross_check_differences++;
+                    if (cross_check_differences <= 5)
+                        note($sformatf("out.hex %s differs from input %s at line %0d pair %0d, outside the window",
+                                       show_codes(entry.given), show_codes(entry.codes), position_line, position_column));
+                end
+            end
+        end else if (corrected) begin
+            if (entry.mode == MODE_ANY || !model_pair(entry.codes, position_column, position_line, modelled)) begin
+                pair.check = 1'b0;
+                pairs_unchecked++;
+            end else begin
+                pair.expected = modelled;
+                pairs_model_checked++;
+            end
+        end
+        flight.push_back(pair);
+    endtask
+
+    function automatic string show_codes(logic [59:0] codes);
+        return $sformatf("%0d %0d %0d | %0d %0d %0d", codes[9:0], codes[19:10], codes[29:20],
+                         codes[39:30], codes[49:40], codes[59:50]);
+    endfunction
+
+    task automatic check_output(int edge_index);
+        sample_t source;
+        pair_t   pair;
+        bit      cut;
+        bit      expect_valid;
+        int      latency;
+
+        if (edge_index < check_from_edge)
+            return;
+        source = history[(edge_index - 9) & 63];
+        cut    = 1'b0;
+        for (int m = edge_index - 9; m <= edge_index; m++)
+            if (pix_logic_reset(m))
+                cut = 1'b1;
+        expect_valid = source.valid && !cut;
+
+        if (out_valid !== expect_valid)
+            fail($sformatf("out_valid %b after edge %0d, expected %b (input of edge %0d valid %b, reset in between %b)",
+                           out_valid, edge_index, expect_valid, edge_index - 9, source.valid, cut));
+
+        if (out_valid === 1'b1) begin
+            pairs_out++;
+            if (run_length == 0)
+                run_start = edge_index;
+            run_length++;
+            if (run_length > best_run_length) begin
+                best_run_length = run_length;
+                best_run_start  = run_start;
+            end
+            if (flight.size() == 0) begin
+                fail($sformatf("out_valid after edge %0d with no pair in flight", edge_index));
+                return;
+            end
+            pair    = flight.pop_front();
+            latency = edge_index + 1 - pair.edge_index;
+            if (latency > max_latency)
+                max_latency = latency;
+            if (latency != LATENCY)
+                fail($sformatf("pair taken at edge %0d left with latency %0d", pair.edge_index, latency));
+            if (out_line_start !== pair.line_start || out_frame_start !== pair.frame_start)
+                fail($sformatf("markers %b%b after edge %0d, expected %b%b", out_line_start, out_frame_start,
+                               edge_index, pair.line_start, pair.frame_start));
+            if (pair.check && out_codes !== pair.expected)
+                fail($sformatf("pair of edge %0d, line %0d pair %0d (%s): out %s, expected %s, input %s",
+                               pair.edge_index, pair.line, pair.column, pair.corrected ? "corrected" : "passed",
+                               show_codes(out_codes), show_codes(pair.expected), show_codes(pair.codes)));
+        end else begin
+            run_length = 0;
+            if (!cut) begin
+                if (out_line_start !== source.line_start || out_frame_start !== source.frame_start ||
+                    out_codes !== source.codes)
+                    fail($sformatf("invalid cycle of edge %0d not passed: out %b%b %s, input %b%b %s",
+                                   edge_index - 9, out_line_start, out_frame_start, show_codes(out_codes),
+                                   source.line_start, source.frame_start, show_codes(source.codes)));
+            end else if (out_line_start !== 1'b0 || out_frame_start !== 1'b0) begin
+                fail($sformatf("markers %b%b after edge %0d during reset", out_line_start, out_frame_start,
+                               edge_index));
+            end
+        end
+    endtask
+
+    always @(negedge pix_clk) begin
+        check_output(pix_edges);
+        drive_next(pix_edges + 1);
+    end
+
+    // ========================================================================
+    // Register host and port checker
+    // ========================================================================
+
+    bit          host_abort = 0;
+    int          host_raise_edge = 0;
+    int          host_done_edge = 0;
+    real         host_free_time = 0;
+    int          host_ack_cycles = 0;
+    int          host_timeout_cycles = 0;
+    bit          previous_ack = 0;
+    int          max_transfer_cycles = 0;
+    int          transfers = 0;
+
+    // An acknowledge is legal only for a request raised before its edge
+    // that the host has not yet seen answered or given up.
+    always @(negedge reg_clk) begin
+        if (reg_edges >= 4) begin
+            if (reg_logic_reset(reg_edges) && reg_ack !== 1'b0)
+                fail("reg_ack during register reset");
+            if (reg_ack !== 1'b1) begin
+                if (reg_ack !== 1'b0)
+                    fail("reg_ack unknown");
+                if (reg_read_data !== 32'h0 || reg_error !== 1'b0)
+                    fail($sformatf("reg_read_data %h reg_error %b outside an acknowledge", reg_read_data, reg_error));
+            end else begin
+                if (previous_ack)
+                    fail("reg_ack high for two cycles");
+                if (!(host_done_edge == reg_edges ||
+                      (host_raise_edge < reg_edges && host_done_edge < host_raise_edge)))
+                    fail($sformatf("reg_ack without a request (address %h)", reg_address));
+            end
+        end
+        previous_ack = reg_ack === 1'b1;
+    end
+
+    // One transfer, raised at a falling edge of reg_clk. A call made in the
+    // cycle that saw the previous acknowledge keeps reg_req high.
+    task automatic transfer(bit write, logic [15:0] address, logic [31:0] data,
+                            output bit error, output logic [31:0] read_data, output bit acknowledged);
+        if ($realtime != host_free_time)
+            @(negedge reg_clk);
+        reg_req         <= 1'b1;
+        reg_write       <= write;
+        reg_address     <= address;
+        reg_write_data  <= write ? data : rng.next();
+        host_raise_edge  = reg_edges;
+        host_abort       = 1'b0;
+        transfers++;
+        acknowledged = 1'b0;
+        while (1) begin
+            @(negedge reg_clk);
+            if (reg_ack === 1'b1) begin
+                acknowledged = 1'b1;
+                break;
+            end
+            if (host_abort)
+                break;
+            if (reg_edges - host_raise_edge > host_timeout_cycles) begin
+                fail($sformatf("no reg_ack within %0d cycles (address %h)", host_timeout_cycles, address));
+                break;
+            end
+        end
+        host_done_edge   = reg_edges;
+        host_ack_cycles  = reg_edges - host_raise_edge;
+        if (acknowledged && host_ack_cycles > max_transfer_cycles)
+            max_transfer_cycles = host_ack_cycles;
+        error          = acknowledged ? reg_error : 1'b1;
+        read_data      = acknowledged ? reg_read_data : 32'h0;
+        reg_req        <= 1'b0;
+        reg_write      <= rng.next() > 32'h8000_0000;
+        reg_address    <= 16'(rng.next());
+        reg_write_data <= rng.next();
+        host_free_time  = $realtime;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Shadow of the register state
+    // ------------------------------------------------------------------------
+
+    function automatic bit knot_decode(logic [15:0] address, output int curve, output int color, output int index);
+        curve = int'(address[15:8]) - 1;
+        color = int'(address[7:6]);
+        index = int'(address[5:0]);
+        return curve >= 0 && curve <= 2 && color <= 2;
+    endfunction
+
+    task automatic shadow_write(logic [15:0] address, logic [31:0] data);
+        int curve;
+        int color;
+        int index;
+        logic [63:0] word;
+        if (is_control_pending(address)) begin
+            pending_control[address] = data & control_mask(address);
+            if (address == STRESS_CONTROL && data[0])
+                cross_check = 1'b0;
+        end else if (knot_decode(address, curve, color, index) && index < KNOTS) begin
+            pending_knot[curve][color][index] = int'(data & knot_mask(curve));
+            if (index == KNOTS - 1 && color == 2)
+                pending_knot_known[curve] = 1'b1;
+        end else if (address == COMMIT) begin
+            if (data[0])
+                commit_pending = 1'b1;
+        end else if (address == MAP_SELECT) begin
+            map_select = int'(data & 32'h103);
+            map_half   = 1'b0;
+        end else if (address == MAP_TILE) begin
+            map_tile = int'(data & 32'h3FF);
+            map_half = 1'b0;
+        end else if (address == MAP_DATA) begin
+            if ((map_select & 3) == MAP_GAIN) begin
+                if (!map_half) begin
+                    map_write_low = data;
+                    map_half      = 1'b1;
+                end else begin
+                    word = {data, map_write_low};
+                    if (!map_select[RAW_PARITY])
+                        word[63] = ^word[62:0];
+                    gain_map[map_tile]   = word;
+                    gain_known[map_tile] = 1'b1;
+                    map_half             = 1'b0;
+                    map_tile             = (map_tile + 1) % TILES;
+                end
+            end else begin
+                stress_map[(map_select & 3) - 1][map_tile]   = data;
+                stress_known[(map_select & 3) - 1][map_tile] = 1'b1;
+                map_tile                                     = (map_tile + 1) % TILES;
+            end
+        end
+    endtask
+
+    // expected read data, where the shadow knows it
+    task automatic shadow_read(logic [15:0] address, output bit known, output logic [31:0] value);
+        int curve;
+        int color;
+        int index;
+        known = 1'b1;
+        value = 32'h0;
+        if (address == ID) begin
+            value = ID_VALUE;
+        end else if (is_control_pending(address)) begin
+            value = pending_control[address];
+        end else if (knot_decode(address, curve, color, index) && index < KNOTS) begin
+            known = pending_knot_known[curve];
+            value = 32'(pending_knot[curve][color][index]);
+        end else if (address == COMMIT) begin
+            value = {31'h0, commit_pending};
+        end else if (address == MAP_SELECT) begin
+            value = 32'(map_select);
+        end else if (address == MAP_TILE) begin
+            value = 32'(map_tile);
+        end else if (address == MAP_DATA) begin
+            if ((map_select & 3) == MAP_GAIN) begin
+                if (!map_half) begin
+                    known          = gain_known[map_tile];
+                    map_read_word  = gain_map[map_tile];
+                    map_read_known = known;
+                    value          = map_read_word[31:0];
+                    map_half       = 1'b1;
+                end else begin
+                    known    = map_read_known;
+                    value    = map_read_word[63:32];
+                    map_half = 1'b0;
+                    map_tile = (map_tile + 1) % TILES;
+                end
+            end else begin
+                known    = stress_known[(map_select & 3) - 1][map_tile];
+                value    = stress_map[(map_select & 3) - 1][map_tile];
+                map_tile = (map_tile + 1) % TILES;
+            end
+        end else begin
+            known = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Transfers with expected outcomes
+    // ------------------------------------------------------------------------
+
+    task automatic write_register(logic [15:0] address, logic [31:0] data, bit expect_error = 1'b0);
+        bit          error;
+        bit          acknowledged;
+        logic [31:0] read_data;
+        bit          is_commit;
+        is_commit = address == COMMIT && data[0];
+        if (is_commit)
+            commit_hold = 1'b1;
+        transfer(1'b1, address, data, error, read_data, acknowledged);
+        if (is_commit)
+            commit_hold = 1'b0;
+        if (error !== expect_error)
+            fail($sformatf("write %h to %h: reg_error %b, expected %b", data, address, error, expect_error));
+        if (read_data !== 32'h0)
+            fail($sformatf("write to %h returned read data %h", address, read_data));
+        if (!error)
+            shadow_write(address, data);
+    endtask
+
+    task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+        bit          error;
+        bit          acknowledged;
+        bit          known;
+        logic [31:0] expected;
+        transfer(1'b0, address, 32'h0, error, value, acknowledged);
+        if (error !== expect_error)
+            fail($sformatf("read of %h: reg_error %b, expected %b", address, error, expect_error));
+        if (error && value !== 32'h0)
+            fail($sformatf("refused read of %h returned %h", address, value));
+        if (!error) begin
+            shadow_read(address, known, expected);
+            if (known && value !== expected)
+                fail($sformatf("read of %h returned %h, expected %h", address, value, expected));
+        end
+    endtask
+
+    task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] value;
+        bit          error;
+        bit          acknowledged;
+        transfer(1'b0, address, 32'h0, error, value, acknowledged);
+        if (error)
+            fail($sformatf("read of %h refused", address));
+        else if ((value & mask) !== (expected & mask))
+            fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, value, expected, mask));
+    endtask
+
+    task automatic read_status(output logic [31:0] value);
+        bit error;
+        bit acknowledged;
+        transfer(1'b0, STATUS, 32'h0, error, value, acknowledged);
+        if (error)
+            fail("STATUS read refused");
+    endtask
+
+    task automatic wait_status_clear(logic [31:0] mask, int limit = 1500);
+        logic [31:0] value;
+        for (int i = 0; i < limit; i++) begin
+            read_status(value);
+            if ((value & mask) == 0)
+                return;
+        end
+        fail($sformatf("STATUS & %h stayed set", mask));
+    endtask
+
+    task automatic commit();
+        write_register(COMMIT, 32'h1);
+    endtask
+
+    task automatic write_curves(int degamma_knot[KNOTS], int regamma_knot[KNOTS]);
+        for (int color = 0; color < 3; color++)
+            for (int i = 0; i < KNOTS; i++) begin
+                write_register(knot_address(0, color, i), 32'(degamma_knot[i]));
+                write_register(knot_address(1, color, i), 32'(regamma_knot[i]));
+            end
+        pending_knot_known[0] = 1'b1;
+        pending_knot_known[1] = 1'b1;
+    endtask
+
+    task automatic load_gain_tiles(int first, int count, logic [63:0] words[]);
+        write_register(MAP_SELECT, MAP_GAIN);
+        write_register(MAP_TILE, 32'(first));
+        for (int i = 0; i < count; i++) begin
+            write_register(MAP_DATA, words[i][31:0]);
+            write_register(MAP_DATA, words[i][63:32]);
+        end
+    endtask
+
+    function automatic logic [63:0] random_gain_word(int low_gain, int high_gain, int offset_limit);
+        return gain_word(rng.range(low_gain, high_gain), rng.range(-offset_limit, offset_limit - 1),
+                         rng.range(low_gain, high_gain), rng.range(-offset_limit, offset_limit - 1),
+                         rng.range(low_gain, high_gain), rng.range(-offset_limit, offset_limit - 1));
+    endfunction
+
+    task automatic load_gain_rows(int rows, int kind);
+        logic [63:0] words[];
+        words = new[rows * 32];
+        for (int i = 0; i < rows * 32; i++)
+            words[i] = kind == 0 ? gain_word(4096, 0, 4096, 0, 4096, 0) : random_gain_word(2048, 8191, 64);
+        load_gain_tiles(0, rows * 32, words);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Both pins low from time 0, released at falling edges.
+    task automatic power_on_reset();
+        pix_rst_n      = 1'b0;
+        reg_rst_n      = 1'b0;
+        in_valid       = 1'b0;
+        in_line_start  = 1'b0;
+        in_frame_start = 1'b0;
+        in_codes       = '0;
+        reg_req        = 1'b0;
+        reg_write      = 1'b0;
+        reg_address    = '0;
+        reg_write_data = '0;
+        scan_enable    = 1'b0;
+        test_mode      = 1'b0;
+        scan_in        = '0;
+        host_timeout_cycles = 400;
+        host_done_edge      = -1;
+        host_raise_edge     = -2;
+        check_from_edge     = 12;
+        background_line_pairs  = 40;
+        background_frame_lines = 6;
+        reset_pixel_model();
+        for (int i = 0; i < TILES; i++) begin
+            gain_known[i] = 1'b0;
+            for (int color = 0; color < 3; color++)
+                stress_known[color][i] = 1'b0;
+        end
+        for (int curve = 0; curve < 3; curve++)
+            pending_knot_known[curve] = 1'b0;
+        pix_cycles(2 * reset_cycles());
+        pix_rst_n <= 1'b1;
+        @(negedge reg_clk);
+        reg_rst_n <= 1'b1;
+        reg_cycles(8);
+    endtask
+
+    // pixel reset of cycles pix_clk periods, starting at a falling edge
+    task automatic pixel_reset(int cycles);
+        pix_rst_n <= 1'b0;
+        pix_cycles(cycles);
+        pix_rst_n <= 1'b1;
+    endtask
+
+    task automatic register_reset(int cycles);
+        reg_rst_n <= 1'b0;
+        reg_cycles(cycles);
+        reg_rst_n <= 1'b1;
+    endtask
+
+    // the register side sees the pixel logic out of reset
+    task automatic settle_after_pixel_reset();
+        pix_cycles(4);
+        reg_cycles(6);
+    endtask
+
+    // ========================================================================
+    // Test: workload
+    // ========================================================================
+
+    // Sustained stream over full 1080-pixel lines at unit gain, so the
+    // output equals the input and every pair is checked.
+    task automatic test_workload();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        real start_ns;
+        real rate;
+        linear_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        load_gain_rows(4, 0);
+        write_register(WINDOW_X, 32'd476);
+        write_register(WINDOW_Y, 32'd2);
+        write_register(CONTROL, 32'd1);
+        commit();
+
+        // first frame with 10 cycles of blanking per line, second without
+        push_frame(540, 8, 10, MODE_MODEL, 1);
+        push_idle(40);
+        push_frame(540, 8, 0, MODE_MODEL, 2);
+        push_idle(40);
+        wait_flight_empty();
+        if (pairs_corrected < 2 * 64 * 6)
+            fail($sformatf("only %0d pairs were corrected", pairs_corrected));
+        start_ns = (real'(tag_edge[1]) - 0.5) * pix_period;
+        rate     = 2.0 * real'(best_run_length) / (real'(best_run_length) * pix_period) * 1000.0;
+        $display("INFO sustained output %0d pairs from edge %0d, %0d pairs out in all", best_run_length,
+                 best_run_start, pairs_out);
+        $display("FIGURE workload_start_ns %0.1f", start_ns);
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
+        $display("FIGURE mpixels_per_second %0.1f", rate);
+    endtask
+
+    // ========================================================================
+    // Test: passthrough
+    // ========================================================================
+
+    task automatic test_passthrough();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        int line_pairs;
+
+        // correction disabled, random markers on every cycle
+        idle_markers       = 1'b1;
+        for (int i = 0; i < 3000; i++) begin
+            if (rng.below(4) == 0)
+                push_cycle(1'b0, rng.below(5) == 0, rng.below(9) == 0, random_codes());
+            else begin
+                logic line_start;
+                logic frame_start;
+                frame_start = rng.below(200) == 0;
+                line_start  = frame_start || rng.below(60) == 0;
+                push_cycle(1'b1, line_start, frame_start, random_codes());
+            end
+        end
+        wait_flight_empty();
+        if (pairs_corrected != 0)
+            fail("pairs corrected with correction disabled");
+
+        // correction enabled over a random map: pairs outside the window pass
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        load_gain_rows(7, 1);
+        write_register(WINDOW_X, 32'(4 * rng.range(0, 60)));
+        write_register(WINDOW_Y, 32'(rng.range(0, 6)));
+        write_register(CONTROL, 32'd1);
+        commit();
+        line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + rng.range(2, 12);
+        push_frame(line_pairs, 24, 3, MODE_MODEL);
+        push_idle(30);
+        push_frame(line_pairs, 24, 3, MODE_MODEL);
+        wait_flight_empty();
+
+        // random markers with correction on: only the pass-through is defined
+        for (int i = 0; i < 4000; i++) begin
+            if (rng.below(5) == 0)
+                push_cycle(1'b0, rng.below(5) == 0, rng.below(9) == 0, random_codes());
+            else begin
+                logic line_start;
+                logic frame_start;
+                frame_start = rng.below(400) == 0;
+                line_start  = frame_start || rng.below(line_pairs) == 0;
+                push_cycle(1'b1, line_start, frame_start, random_codes(), MODE_ANY);
+            end
+        end
+        wait_flight_empty();
+        if (pairs_model_checked == 0)
+            fail("no corrected pair was checked");
+    endtask
+
+    // ========================================================================
+    // Test: unit gain
+    // ========================================================================
+
+    // Gain 1.0 and offset 0 under gamma curves: every code of every lane
+    // returns exactly.
+    task automatic test_unit_gain();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        int window_x;
+        int window_y;
+        int line_pairs;
+        int order [6][1024];
+        int window_index;
+        logic [59:0] codes;
+
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        load_gain_rows(5, 0);
+        window_x = 4 * rng.range(0, 40);
+        window_y = rng.range(0, 6);
+        write_register(WINDOW_X, 32'(window_x));
+        write_register(WINDOW_Y, 32'(window_y));
+        write_register(CONTROL, 32'd1);
+        commit();
+
+        // each lane takes a permutation of the 1,024 codes inside the window
+        for (int lane = 0; lane < 6; lane++) begin
+            for (int i = 0; i < 1024; i++)
+                order[lane][i] = i;
+            for (int i = 1023; i > 0; i--) begin
+                int j;
+                int swap;
+                j = rng.below(i + 1);
+                swap = order[lane][i];
+                order[lane][i] = order[lane][j];
+                order[lane][j] = swap;
+            end
+        end
+        line_pairs   = window_x / 2 + 64 + 6;
+        window_index = 0;
+        for (int line = 0; line < window_y + 16; line++) begin
+            for (int column = 0; column < line_pairs; column++) begin
+                codes = random_codes();
+                if (line >= window_y && 2 * column >= window_x && 2 * column < window_x + 128) begin
+                    for (int lane = 0; lane < 6; lane++)
+                        codes[lane * 10 +: 10] = 10'(order[lane][window_index]);
+                    window_index++;
+                end
+                push_cycle(1'b1, column == 0, column == 0 && line == 0, codes, MODE_GIVEN, codes);
+            end
+            push_idle(2);
+        end
+        push_idle(20);
+        wait_flight_empty();
+        if (window_index != 1024 || pairs_corrected != 1024)
+            fail($sformatf("%0d pairs corrected, 1024 expected", pairs_corrected));
+    endtask
+
+    // ========================================================================
+    // Test: model cases
+    // ========================================================================
+
+    logic [31:0] case_geometry [16];
+    logic [63:0] case_entries [65536];
+    logic [63:0] case_in [262144];
+    logic [63:0] case_out [262144];
+
+    function automatic bit file_exists(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic apply_entries(int frame, int entry_count);
+        logic [63:0] entry;
+        logic [31:0] value;
+        bit          error;
+        bit          acknowledged;
+        for (int i = 0; i < entry_count; i++) begin
+            entry = case_entries[i];
+            if (int'(entry[63:56]) != frame)
+                continue;
+            case (int'(entry[55:48]))
+                0: write_register(entry[47:32], entry[31:0]);
+                1: begin
+                    transfer(1'b0, entry[47:32], 32'h0, error, value, acknowledged);
+                    if (!error) begin
+                        bit          known;
+                        logic [31:0] shadow_value;
+                        shadow_read(entry[47:32], known, shadow_value);
+                    end
+                    if (error || value !== entry[31:0])
+                        fail($sformatf("entry %0d: read of %h returned %h (reg_error %b), expected %h",
+                                       i, entry[47:32], value, error, entry[31:0]));
+                end
+                2: write_register(entry[47:32], entry[31:0], 1'b1);
+                3: wait_status_clear(entry[31:0]);
+                default: fail($sformatf("entry %0d has unknown kind %0d", i, entry[55:48]));
+            endcase
+        end
+    endtask
+
+    task automatic test_case(string name);
+        string folder;
+        int    line_pairs;
+        int    lines;
+        int    frames;
+        int    hblank;
+        int    vblank;
+        int    entry_count;
+        int    pair_count;
+        int    index;
+
+        folder = {"tests/cases/", name, "/"};
+        foreach (case_geometry[i])
+            case_geometry[i] = '0;
+        if (!file_exists({folder, "geometry.hex"}) || !file_exists({folder, "regs.hex"}) ||
+            !file_exists({folder, "in.hex"}) || !file_exists({folder, "out.hex"})) begin
+            fail({"case files missing in ", folder});
+            return;
+        end
+        $readmemh({folder, "geometry.hex"}, case_geometry);
+        $readmemh({folder, "regs.hex"}, case_entries);
+        $readmemh({folder, "in.hex"}, case_in);
+        $readmemh({folder, "out.hex"}, case_out);
+        line_pairs  = int'(case_geometry[0]);
+        lines       = int'(case_geometry[1]);
+        frames      = int'(case_geometry[2]);
+        hblank      = int'(case_geometry[3]);
+        vblank      = int'(case_geometry[4]);
+        entry_count = int'(case_geometry[5]);
+        pair_count  = int'(case_geometry[6]);
+        if (pair_count != line_pairs * lines * frames || pair_count > 262144 || entry_count > 65536) begin
+            fail($sformatf("case %s: inconsistent geometry", name));
+            return;
+        end
+        $display("INFO case %s: %0d x %0d pairs, %0d frames, %0d entries", name, line_pairs, lines, frames,
+                 entry_count);
+        cross_check = 1'b1;
+
+        index = 0;
+        for (int frame = 0; frame < frames; frame++) begin
+            apply_entries(frame, entry_count);
+            wait_stream_empty();
+            for (int line = 0; line < lines; line++) begin
+                for (int column = 0; column < line_pairs; column++) begin
+                    push_cycle(1'b1, column == 0, column == 0 && line == 0, case_in[index][59:0], MODE_GIVEN,
+                               case_out[index][59:0]);
+                    index++;
+                end
+                push_idle(hblank);
+            end
+            while (stream_queue.size() > hblank)
+                @(negedge pix_clk);
+            push_idle(vblank);
+        end
+        wait_flight_empty();
+        apply_entries(255, entry_count);
+        if (cross_check_differences != 0)
+            note($sformatf("the bench's own model differs from out.hex on %0d pairs", cross_check_differences));
+    endtask
+
+    // ========================================================================
+    // Test: registers
+    // ========================================================================
+
+    task automatic test_registers();
+        logic [31:0] value;
+        logic [31:0] status;
+        logic [15:0] address;
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        int line_pairs;
+        int stress_lines;
+        int parity_tile;
+        logic [63:0] word;
+        logic [63:0] words[];
+        bit error;
+        bit acknowledged;
+
+        // identifier, answered in the register domain within 2 cycles
+        reg_cycles(10);
+        expect_register(ID, ID_VALUE);
+        if (host_ack_cycles > 2)
+            fail($sformatf("ID answered after %0d cycles", host_ack_cycles));
+        expect_register(BRIDGE_STATUS, 32'h0);
+
+        // reset values
+        for (int a = 16'h0010; a <= 16'h0020; a++)
+            if (is_control_pending(16'(a)))
+                expect_register(16'(a), control_reset(16'(a)));
+        expect_register(COMMIT, 32'h0);
+        expect_register(STATUS, 32'h0);
+        expect_register(PARITY_ERRORS, 32'h0);
+        expect_register(MAP_SELECT, 32'h0);
+        expect_register(MAP_TILE, 32'h0);
+
+        // pending registers: written bits read back, others read 0
+        for (int round = 0; round < 2; round++)
+            for (int a = 16'h0010; a <= 16'h0020; a++)
+                if (is_control_pending(16'(a))) begin
+                    write_register(16'(a), rng.next());
+                    read_register(16'(a), value);
+                end
+        for (int curve = 0; curve < 3; curve++)
+            for (int color = 0; color < 3; color++)
+                for (int i = 0; i < KNOTS; i++)
+                    write_register(knot_address(curve, color, i), rng.next());
+        pending_knot_known[0] = 1'b1;
+        pending_knot_known[1] = 1'b1;
+        pending_knot_known[2] = 1'b1;
+        for (int curve = 0; curve < 3; curve++)
+            for (int color = 0; color < 3; color++)
+                for (int i = 0; i < KNOTS; i += 4)
+                    read_register(knot_address(curve, color, i), value);
+
+        // read-only, unmapped and knot indices at or above KNOTS
+        write_register(ID, rng.next(), 1'b1);
+        expect_register(ID, ID_VALUE);
+        write_register(PARITY_ERRORS, rng.next(), 1'b1);
+        expect_register(PARITY_ERRORS, 32'h0);
+        for (int i = 0; i < 24; i++) begin
+            case (rng.below(8))
+                0: address = 16'(rng.range(16'h0002, 16'h000F));
+                1: address = 16'(rng.range(16'h0014, 16'h0017));
+                2: address = 16'(rng.range(16'h0021, 16'h002F));
+                3: address = 16'(rng.range(16'h0033, 16'h00FF));
+                4: address = knot_address(rng.below(3), rng.below(3), rng.range(KNOTS, 63));
+                5: address = knot_address(rng.below(3), 3, rng.below(64));
+                6: address = 16'(rng.range(16'h0403, 16'hFFFF));
+                default: address = knot_address(rng.below(3), rng.below(3), KNOTS + rng.below(4));
+            endcase
+            if (address >= 16'h0400 && address <= 16'h0402)
+                address = 16'h0403;
+            write_register(address, rng.next(), 1'b1);
+            read_register(address, value, 1'b1);
+        end
+        // no alias of a refused knot address into a real knot
+        for (int curve = 0; curve < 3; curve++)
+            for (int color = 0; color < 3; color++) begin
+                read_register(knot_address(curve, color, 0), value);
+                read_register(knot_address(curve, color, 1), value);
+                read_register(knot_address(curve, color, KNOTS - 1), value);
+            end
+
+        // commit pending refuses pending writes and COMMIT, and nothing changes
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        for (int a = 16'h0010; a <= 16'h0020; a++)
+            if (is_control_pending(16'(a)))
+                write_register(16'(a), control_reset(16'(a)));
+        write_register(WINDOW_X, 32'(4 * rng.range(0, 30)));
+        write_register(WINDOW_Y, 32'(rng.range(0, 4)));
+        write_register(CONTROL, 32'd1);
+        commit();
+        expect_register(STATUS, 32'h1, 32'h1);
+        expect_register(COMMIT, 32'h1);
+        write_register(WINDOW_Y, 32'd40, 1'b1);
+        write_register(CONTROL, 32'd0, 1'b1);
+        write_register(COMMIT, 32'd1, 1'b1);
+        write_register(knot_address(0, 1, 7), 32'd5, 1'b1);
+        write_register(knot_address(1, 2, 20), 32'd5, 1'b1);
+        read_register(WINDOW_Y, value);
+        read_register(knot_address(0, 1, 7), value);
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'h0);
+
+        // factory load of the whole gain map, random gains in the rows the
+        // frames use, and read-back
+        words = new[TILES];
+        for (int i = 0; i < TILES; i++)
+            words[i] = i < 8 * 32 ? random_gain_word(2048, 8191, 64) : random_gain_word(4000, 4200, 4);
+        parity_tile = 32 + rng.range(2, 12);
+        words[parity_tile] = gain_word(7000, 40, 2500, -30, 6000, 20) ^ (64'h1 << 63);
+        load_gain_tiles(0, TILES, words);
+        expect_register(MAP_TILE, 32'h0);
+        write_register(MAP_SELECT, 32'h0 | (1 << RAW_PARITY));
+        write_register(MAP_TILE, 32'(parity_tile));
+        write_register(MAP_DATA, words[parity_tile][31:0]);
+        write_register(MAP_DATA, words[parity_tile][63:32]);
+        expect_register(MAP_TILE, 32'(parity_tile + 1));
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'h0);
+        for (int i = 0; i < 8 * 32; i++) begin
+            read_register(MAP_DATA, value);
+            read_register(MAP_DATA, value);
+        end
+        read_register(MAP_TILE, value);
+
+        // wrap from tile 1023 to 0, and low-half staging
+        write_register(MAP_TILE, 32'd1023);
+        word = random_gain_word(3000, 5000, 10);
+        write_register(MAP_DATA, word[31:0]);
+        write_register(MAP_DATA, word[63:32]);
+        expect_register(MAP_TILE, 32'd0);
+        write_register(MAP_TILE, 32'd1023);
+        write_register(MAP_DATA, 32'h1234_5678);
+        write_register(MAP_TILE, 32'd1023);
+        word = random_gain_word(3000, 5000, 10);
+        write_register(MAP_DATA, word[31:0]);
+        write_register(MAP_DATA, word[63:32]);
+        write_register(MAP_TILE, 32'd1023);
+        read_register(MAP_DATA, value);
+        read_register(MAP_DATA, value);
+
+        // stress map checkpoint through the register port
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'd1020);
+            for (int i = 0; i < 8; i++)
+                write_register(MAP_DATA, rng.next());
+            write_register(MAP_TILE, 32'd1020);
+            for (int i = 0; i < 8; i++)
+                read_register(MAP_DATA, value);
+            expect_register(MAP_TILE, 32'd4);
+        end
+        write_register(MAP_SELECT, 32'h0);
+
+        // the committed frame ignores the refused writes; parity tile used as 1.0
+        line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
+        push_frame(line_pairs, 28, 4, MODE_MODEL);
+        push_idle(40);
+        wait_flight_empty();
+        expect_register(STATUS, 32'h0, 32'h1);
+        expect_register(COMMIT, 32'h0);
+        read_status(status);
+        if (!status[POSITION_KNOWN])
+            fail("POSITION_KNOWN clear after a frame");
+        if (!status[FETCH_PARITY])
+            fail("FETCH_PARITY clear after a frame over a tile with failed parity");
+        write_register(STATUS, 32'h1 << FETCH_PARITY);
+        expect_register(STATUS, 32'h0, 32'h1 << FETCH_PARITY);
+
+        // random traffic during frames: reads, pending writes, rewrites of map words
+        fork
+            begin
+                for (int frame = 0; frame < 3; frame++) begin
+                    push_frame(line_pairs, 28, 4, MODE_MODEL);
+                    push_idle(40);
+                end
+            end
+            begin
+                for (int i = 0; i < 60; i++) begin
+                    case (rng.below(6))
+                        0: begin
+                            address = 16'(rng.range(16'h0019, 16'h0020));
+                            write_register(address, rng.next());
+                        end
+                        1: begin
+                            address = 16'(rng.range(16'h0010, 16'h0020));
+                            if (!is_control_pending(address))
+                                address = CONTROL;
+                            read_register(address, value);
+                        end
+                        2: write_register(knot_address(2, rng.below(3), rng.below(KNOTS)), rng.next());
+                        3: read_register(knot_address(rng.below(3), rng.below(3), rng.below(KNOTS)), value);
+                        4: begin
+                            int tile;
+                            tile = rng.below(8 * 32);
+                            write_register(MAP_TILE, 32'(tile));
+                            read_register(MAP_DATA, value);
+                            read_register(MAP_DATA, value);
+                            if (tile != parity_tile) begin
+                                write_register(MAP_TILE, 32'(tile));
+                                write_register(MAP_DATA, gain_map[tile][31:0]);
+                                write_register(MAP_DATA, gain_map[tile][63:32]);
+                            end
+                        end
+                        default: begin
+                            read_status(status);
+                            if (status[COMMIT_PENDING] || status[MAPS_BUSY] || status[UPDATE_RUNNING])
+                                fail($sformatf("STATUS %h during plain frames", status));
+                        end
+                    endcase
+                end
+            end
+        join
+        wait_flight_empty();
+
+        // new curves, window and enable through COMMIT between frames
+        for (int i = 0; i < KNOTS; i++)
+            write_register(knot_address(0, 0, i), 32'(clamp(longint'(degamma_knot[i]) + rng.range(-300, 300), 0, 65535)));
+        for (int i = 1; i < KNOTS - 1; i++)
+            write_register(knot_address(1, 2, i), 32'(clamp(longint'(regamma_knot[i]) + rng.range(-20, 20), 0, 4095)));
+        write_register(WINDOW_X, 32'(4 * rng.range(0, 30)));
+        write_register(WINDOW_Y, 32'(rng.range(0, 4)));
+        commit();
+        line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
+        push_frame(line_pairs, 28, 4, MODE_MODEL);
+        push_idle(40);
+        wait_flight_empty();
+
+        // stress frame with its update: busy maps refuse writes. The frame
+        // holds the whole window height, so that its last window line is
+        // window line 127.
+        stress_lines = int'(pending_control[WINDOW_Y]) + 128;
+        write_register(ACTIVE_LINES, 32'(stress_lines));
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(AGING_WEIGHT, 32'h0030_2010);
+        write_register(ACCUMULATE_SHIFT, 32'd17);
+        write_register(GAIN_STEP, 32'd0);
+        commit();
+        write_register(PARITY_ERRORS, 32'd0, 1'b1);
+        push_frame(line_pairs, stress_lines, 4, MODE_MODEL);
+        push_idle(400);
+        while (position_line < 10)
+            @(negedge pix_clk);
+        read_status(status);
+        if (!status[MAPS_BUSY] || !status[STRESS_FRAME])
+            fail($sformatf("STATUS %h in a stress frame", status));
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+        write_register(MAP_TILE, 32'd7);
+        write_register(MAP_DATA, 32'h1, 1'b1);
+        read_register(MAP_DATA, value);
+        expect_register(MAP_TILE, 32'd8);
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'd5);
+        word = gain_map[5];
+        write_register(MAP_DATA, word[31:0]);
+        write_register(MAP_DATA, word[63:32] ^ 32'h0000_8000, 1'b1);
+        wait_stream_empty();
+        wait_status_clear(32'h1 << MAPS_BUSY | 32'h1 << UPDATE_RUNNING);
+        expect_register(PARITY_ERRORS, 32'd1);
+        expect_register(STATUS, 32'h0, 32'h1 << UPDATE_CUT);
+
+        // the refused high half left the half and the tile: the retry
+        // writes the staged low half with it
+        write_register(MAP_DATA, word[63:32] ^ 32'h0000_8000);
+        expect_register(MAP_TILE, 32'd6);
+        write_register(MAP_TILE, 32'd5);
+        read_register(MAP_DATA, value);
+        read_register(MAP_DATA, value);
+
+        // the update kept every gain (step 0) and skipped the parity tile
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'(parity_tile - 2));
+        for (int i = 0; i < 5; i++) begin
+            read_register(MAP_DATA, value);
+            read_register(MAP_DATA, value);
+        end
+
+        // an update cut by the next frame start
+        write_register(STRESS_CONTROL, 32'd1);
+        commit();
+        push_frame(line_pairs, stress_lines, 4, MODE_MODEL);
+        push_idle(400);
+        push_frame(line_pairs, 6, 4, MODE_MODEL);
+        push_idle(40);
+        wait_flight_empty();
+        read_status(status);
+        if (!status[UPDATE_CUT])
+            fail($sformatf("UPDATE_CUT clear after a frame start during the update (STATUS %h)", status));
+        write_register(STATUS, 32'h1 << UPDATE_CUT);
+        expect_register(STATUS, 32'h0, 32'h1 << UPDATE_CUT);
+        write_register(STRESS_CONTROL, 32'd0);
+        commit();
+        push_frame(line_pairs, 8, 4, MODE_MODEL);
+        push_idle(40);
+        wait_flight_empty();
+        wait_status_clear(32'h1 << MAPS_BUSY | 32'h1 << UPDATE_RUNNING | 32'h1 << COMMIT_PENDING);
+        if (pairs_model_checked < 1000)
+            fail($sformatf("only %0d corrected pairs were checked", pairs_model_checked));
+
+        // test mode: maps never written, pixel reset taken without the
+        // synchronizer. Correction is off first, since the gain fetch reads
+        // nothing in test mode.
+        write_register(CONTROL, 32'd0);
+        commit();
+        push_frame(line_pairs, 4, 4, MODE_MODEL);
+        wait_flight_empty();
+        background_line_pairs  = line_pairs;
+        background_frame_lines = 8;
+        start_background();
+        word = random_gain_word(1000, 9000, 64);
+        pix_cycles(60);
+
+        // In test mode the pin acts at the next edge, so it changes just
+        // after a rising edge, where the stream driver sees it in time.
+        @(posedge pix_clk);
+        #1;
+        test_mode = 1'b1;
+        pix_cycles(20);
+        @(posedge pix_clk);
+        #1;
+        pix_rst_n = 1'b0;
+        repeat (reset_cycles())
+            @(posedge pix_clk);
+        #1;
+        pix_rst_n = 1'b1;
+        pix_cycles(30);
+        settle_after_pixel_reset();
+        transfer(1'b1, MAP_SELECT, 32'h0, error, value, acknowledged);
+        transfer(1'b1, MAP_TILE, 32'd300, error, value, acknowledged);
+        transfer(1'b1, MAP_DATA, word[31:0], error, value, acknowledged);
+        transfer(1'b1, MAP_DATA, word[63:32], error, value, acknowledged);
+        if (!acknowledged)
+            fail("map write in test mode not acknowledged");
+        pix_cycles(20);
+        @(posedge pix_clk);
+        #1;
+        test_mode = 1'b0;
+        pix_cycles(20);
+        background = 1'b0;
+        wait_flight_empty();
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'd300);
+        read_register(MAP_DATA, value);
+        read_register(MAP_DATA, value);
+    endtask
+
+    // ========================================================================
+    // Test: pixel reset
+    // ========================================================================
+
+    logic [31:0] last_read = '0;
+    int          sweep_normal = 0;
+    int          sweep_refused = 0;
+    int          sweep_cut = 0;
+    int          sweep_acknowledged = 0;
+    int          sweep_dropped = 0;
+
+    // BRIDGE_STATUS read: returns the TRANSFER_CUT bit and clears it
+    task automatic take_transfer_cut(output bit cut);
+        logic [31:0] value;
+        bit error;
+        bit acknowledged;
+        transfer(1'b0, BRIDGE_STATUS, 32'h0, error, value, acknowledged);
+        if (error)
+            fail("BRIDGE_STATUS read refused");
+        cut = value[TRANSFER_CUT];
+        if (value[PIXEL_IN_RESET])
+            fail("PIXEL_IN_RESET set after the pixel reset");
+        if (cut)
+            write_register(BRIDGE_STATUS, 32'h1 << TRANSFER_CUT);
+    endtask
+
+    // One transfer with a pixel reset starting offset pix_clk cycles after
+    // the request is raised (negative: before it).
+    task automatic swept_pixel_reset(int kind, int offset, int step);
+        real         raise_time;
+        bit          error;
+        bit          acknowledged;
+        bit          cut;
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [15:0] address;
+        int          tile;
+        bit          write;
+
+        write = kind < 3;
+        tile  = 64 + (step % 150);
+        context_text = $sformatf("pixel reset %0d cycles after a %s", offset,
+                                 kind == 0 ? "knot write" : kind == 1 ? "stress word write" :
+                                 kind == 2 ? "gain high-half write" : kind == 3 ? "knot read" : "gain low-half read");
+        address = knot_address(1, step % 3, 3 + step % 29);
+        old_value = 32'(pending_knot[1][step % 3][3 + step % 29]);
+        new_value = old_value ^ 32'(rng.range(1, 4095));
+        case (kind)
+            1: begin
+                write_register(MAP_SELECT, 32'(MAP_STRESS_RED + step % 3));
+                write_register(MAP_TILE, 32'(tile));
+                old_value = stress_map[step % 3][tile];
+                new_value = rng.next();
+                address   = MAP_DATA;
+            end
+            2: begin
+                write_register(MAP_SELECT, 32'h0);
+                write_register(MAP_TILE, 32'(tile));
+                old_word  = gain_map[tile];
+                new_word  = random_gain_word(1000, 9000, 64);
+                write_register(MAP_DATA, new_word[31:0]);
+                old_value = old_word[63:32];
+                new_value = new_word[63:32];
+                address   = MAP_DATA;
+            end
+            4: begin
+                write_register(MAP_SELECT, 32'h0);
+                write_register(MAP_TILE, 32'(tile));
+                old_word  = gain_map[tile];
+                old_value = old_word[31:0];
+                address   = MAP_DATA;
+            end
+            default: ;
+        endcase
+
+        @(negedge reg_clk);
+        raise_time = $realtime + 4.0 * reg_period;
+        fork
+            begin
+                while ($realtime < raise_time - 1.0)
+                    @(negedge reg_clk);
+                transfer(write, address, new_value, error, value, acknowledged);
+            end
+            begin
+                while ($realtime < raise_time + real'(offset) * pix_period - pix_period / 2.0)
+                    @(negedge pix_clk);
+                pixel_reset(reset_cycles());
+            end
+        join
+        settle_after_pixel_reset();
+        take_transfer_cut(cut);
+        if (!acknowledged)
+            fail("transfer not acknowledged around a pixel reset");
+        if (cut)
+            sweep_cut++;
+        else if (error)
+            sweep_refused++;
+        else
+            sweep_normal++;
+        if (cut && !error)
+            fail("TRANSFER_CUT set for a transfer answered without reg_error");
+        if (error && value !== 32'h0)
+            fail("refused read returned data");
+
+        // read back: old or new, new when acknowledged without error
+        if (kind == 0 || kind == 3) begin
+            expect_or(address, old_value, new_value, write, error, cut, "knot");
+            if (write && !error)
+                pending_knot[1][step % 3][3 + step % 29] = int'(new_value);
+            else if (write)
+                pending_knot[1][step % 3][3 + step % 29] = int'(last_read);
+            if (!write && !error && value !== old_value)
+                fail($sformatf("knot read around a pixel reset returned %h, expected %h", value, old_value));
+            // a third value must stay: the cut transfer is never executed late
+            new_value = old_value ^ 32'h0000_0A5A & knot_mask(1);
+            write_register(address, new_value);
+            pix_cycles(60);
+            read_register(address, value);
+        end else if (kind == 1) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + step % 3));
+            write_register(MAP_TILE, 32'(tile));
+            expect_or(MAP_DATA, old_value, new_value, 1'b1, error, cut, "stress word");
+            stress_map[step % 3][tile] = last_read;
+        end else if (kind == 2) begin
+            logic [31:0] low;
+            bit          read_error;
+            bit          read_acknowledged;
+            write_register(MAP_SELECT, 32'h0);
+            write_register(MAP_TILE, 32'(tile));
+            transfer(1'b0, MAP_DATA, 32'h0, read_error, low, read_acknowledged);
+            transfer(1'b0, MAP_DATA, 32'h0, read_error, value, read_acknowledged);
+            if ({value, low} !== old_word && {value, low} !== new_word)
+                fail($sformatf("gain word %0d is %h after a pixel reset, neither %h nor %h", tile, {value, low},
+                               old_word, new_word));
+            else if ({value, low} === new_word && error && !cut)
+                fail("gain word written by a refused transfer without TRANSFER_CUT");
+            else if ({value, low} === old_word && !error && old_word !== new_word)
+                fail($sformatf("gain word %0d unchanged after a high-half write acknowledged without error (TRANSFER_CUT %b)",
+                               tile, cut));
+            gain_map[tile] = {value, low};
+            map_half = 1'b0;
+            map_tile = (tile + 1) % TILES;
+        end else begin
+            if (!error && value !== old_value)
+                fail($sformatf("gain low half read around a pixel reset returned %h, expected %h", value, old_value));
+        end
+        context_text = "";
+    endtask
+
+    // read address: old or new; new required after an error-free write,
+    // old required after a refusal without TRANSFER_CUT
+    task automatic expect_or(logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value, bit write,
+                             bit error, bit cut, string what);
+        bit acknowledged;
+        bit read_error;
+        transfer(1'b0, address, 32'h0, read_error, last_read, acknowledged);
+        if (read_error)
+            fail($sformatf("first %s read after the pixel reset refused", what));
+        if (!write)
+            return;
+        if (last_read !== old_value && last_read !== new_value)
+            fail($sformatf("%s is %h after a pixel reset, neither old %h nor new %h", what, last_read, old_value,
+                           new_value));
+        else if (!error && last_read !== new_value)
+            fail($sformatf("%s is %h after a write acknowledged without error, expected %h", what, last_read,
+                           new_value));
+        else if (error && !cut && last_read !== old_value && old_value !== new_value)
+            fail($sformatf("%s changed by a refused write without TRANSFER_CUT", what));
+    endtask
+
+    task automatic test_pixel_reset();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        int line_pairs;
+        logic [31:0] value;
+        logic [31:0] status;
+        bit error;
+        bit acknowledged;
+        int frame_edge;
+        int release_edge;
+        int increments [3];
+        int weights [3];
+        int codes [3];
+        logic [59:0] uniform;
+        int outcomes [3] = '{0, 0, 0};
+
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        load_gain_rows(8, 1);
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'd0);
+            for (int i = 0; i < 64 + 256; i++)
+                write_register(MAP_DATA, rng.next() & 32'h3FFF_FFFF);
+        end
+
+        // --- reset alone in mid-traffic, register side keeps working
+        write_register(WINDOW_X, 32'd8);
+        write_register(WINDOW_Y, 32'd1);
+        write_register(CONTROL, 32'd1);
+        commit();
+        line_pairs = 80;
+        fork
+            begin
+                push_frame(line_pairs, 20, 4, MODE_MODEL, 10);
+                push_idle(30);
+                push_frame(line_pairs, 20, 4, MODE_MODEL);
+                push_idle(30);
+            end
+            begin
+                while (!tag_edge.exists(10))
+                    @(negedge pix_clk);
+                until_pix_edge(tag_edge[10] + line_pairs * 7 + rng.below(200));
+                fork
+                    pixel_reset(12 * reset_cycles());
+                    begin
+                        reg_cycles(6);
+                        for (int i = 0; i < 3; i++) begin
+                            expect_register(ID, ID_VALUE);
+                            expect_register(BRIDGE_STATUS, 32'h1, 32'h1);
+                        end
+                        read_register(CONTROL, value, 1'b1);
+                        write_register(WINDOW_Y, 32'd3, 1'b1);
+                    end
+                join
+                reset_pixel_model();
+            end
+        join
+        wait_flight_empty();
+        settle_after_pixel_reset();
+        expect_register(BRIDGE_STATUS, 32'h0, 32'h1);
+        expect_register(STATUS, 32'h1 << POSITION_KNOWN);
+        expect_register(CONTROL, 32'h0);
+        expect_register(WINDOW_Y, 32'h0);
+
+        // knots survive: a new commit gives the same corrected output
+        write_register(WINDOW_X, 32'd8);
+        write_register(WINDOW_Y, 32'd1);
+        write_register(CONTROL, 32'd1);
+        commit();
+        push_frame(line_pairs, 20, 4, MODE_MODEL);
+        push_idle(30);
+        wait_flight_empty();
+        expect_register(STATUS, 32'h2, 32'h3);
+
+        // --- frame start around reset release: taken from edge r + 2 only
+        for (int delay = 0; delay < 4; delay++) begin
+            @(negedge pix_clk);
+            release_edge = pix_edges + reset_cycles() + 1;
+            push_frame(12, 3, 0, MODE_MODEL, 20 + delay, release_edge + delay);
+            pixel_reset(reset_cycles());
+            wait_flight_empty();
+            settle_after_pixel_reset();
+            read_status(status);
+            if (status[POSITION_KNOWN] !== (delay >= 2))
+                fail($sformatf("frame start at edge r + %0d: POSITION_KNOWN %b", delay, status[POSITION_KNOWN]));
+            if (tag_edge[20 + delay] != release_edge + delay)
+                fail("frame start not driven at its edge");
+        end
+
+        // --- access in the first cycle after the reset ends
+        for (int i = 0; i < 6; i++) begin
+            fork
+                pixel_reset(reset_cycles());
+            join
+            until_pix_edge(pix_edges + 2 + rng.below(2));
+            value = 32'(rng.range(1, 4000));
+            transfer(1'b1, WINDOW_Y, value, error, status, acknowledged);
+            if (!error)
+                shadow_write(WINDOW_Y, value);
+            settle_after_pixel_reset();
+            read_register(WINDOW_Y, status);
+            if (!error && status !== value)
+                fail("write accepted at the end of a pixel reset was lost");
+            write_register(WINDOW_Y, 32'h0);
+        end
+
+        // --- pixel reset in each cycle of a write and a read transfer, with traffic
+        start_background();
+        for (int offset = -24; offset <= 30; offset++)
+            swept_pixel_reset(0, offset, offset + 24);
+        for (int offset = -2; offset <= 30; offset += 2)
+            swept_pixel_reset(1, offset, offset + 100);
+        for (int offset = -2; offset <= 30; offset += 2)
+            swept_pixel_reset(2, offset, offset + 140);
+        for (int offset = -24; offset <= 30; offset += 2)
+            swept_pixel_reset(3, offset, offset + 180);
+        for (int offset = -2; offset <= 30; offset += 3)
+            swept_pixel_reset(4, offset, offset + 220);
+        background = 1'b0;
+        wait_flight_empty();
+
+        // --- pixel reset at each phase of the stress read-modify-write
+        weights = '{200, 90, 7};
+        codes   = '{900, 640, 333};
+        for (int color = 0; color < 3; color++)
+            increments[color] = 4 * degamma(codes[color], active_degamma[color]) * weights[color];
+        uniform = '0;
+        for (int lane = 0; lane < 6; lane++)
+            uniform[lane * 10 +: 10] = 10'(codes[lane % 3]);
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'd0);
+            for (int i = 0; i < 32; i++)
+                write_register(MAP_DATA, rng.next() & 32'h0FFF_FFFF);
+        end
+        for (int phase = 0; phase < 16; phase++) begin
+            write_register(STRESS_CONTROL, 32'd1);
+            write_register(AGING_WEIGHT, 32'(weights[0] | weights[1] << 8 | weights[2] << 16));
+            commit();
+            fork
+                begin
+                    for (int line = 0; line < 2; line++)
+                        for (int column = 0; column < 68; column++)
+                            push_cycle(1'b1, column == 0, column == 0 && line == 0, uniform, MODE_MODEL, '0,
+                                       (column == 0 && line == 0) ? 40 + phase : 0);
+                    push_idle(20);
+                end
+                begin
+                    while (!tag_edge.exists(40 + phase))
+                        @(negedge pix_clk);
+                    frame_edge = tag_edge[40 + phase];
+                    until_pix_edge(frame_edge + 68 + 6 + 20 + phase - 2);
+                    pixel_reset(reset_cycles());
+                end
+            join
+            wait_flight_empty();
+            settle_after_pixel_reset();
+            for (int color = 0; color < 3; color += 2) begin
+                int previous;
+                previous = 2;
+                write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+                write_register(MAP_TILE, 32'd6);
+                for (int tile = 6; tile < 22; tile++) begin
+                    int count;
+                    bit error_read;
+                    transfer(1'b0, MAP_DATA, 32'h0, error_read, value, acknowledged);
+                    count = -1;
+                    for (int j = 0; j <= 2; j++)
+                        if (value == stress_map[color][tile] + 32'(j * increments[color]))
+                            count = j;
+                    if (error_read || count < 1 || count > previous)
+                        fail($sformatf("phase %0d: stress word %0d of color %0d is %h, old %h, increment %0d",
+                                       phase, tile, color, value, stress_map[color][tile], increments[color]));
+                    else
+                        outcomes[count]++;
+                    previous = count;
+                    stress_map[color][tile] = value;
+                end
+            end
+        end
+        $display("INFO pixel reset sweep: %0d transfers answered normally, %0d refused, %0d refused with TRANSFER_CUT",
+                 sweep_normal, sweep_refused, sweep_cut);
+        $display("INFO stress sweep: %0d words with one update of the cut line, %0d with both", outcomes[1], outcomes[2]);
+        if (outcomes[1] == 0 || outcomes[2] == 0)
+            fail("the stress sweep never met a read-modify-write");
+        if (sweep_normal == 0 || sweep_refused + sweep_cut == 0 || sweep_cut == 0)
+            fail("the pixel reset sweep missed an outcome");
+    endtask
+
+    // ========================================================================
+    // Test: register reset
+    // ========================================================================
+
+    // register reset of 200 ns starting offset reg_clk cycles after the
+    // request is raised; the host, reset with the port, then drops it
+    task automatic swept_register_reset(int kind, int offset, int step);
+        logic [15:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [31:0] value;
+        logic [31:0] low;
+        int          tile;
+        int          reset_edge;
+        bit          error;
+        bit          acknowledged;
+        bit          swept_acknowledged;
+        bit          write;
+
+        write   = kind < 2;
+        tile    = 128 + step % 100;
+        context_text = $sformatf("register reset %0d cycles after a %s", offset,
+                                 kind == 0 ? "knot write" : kind == 1 ? "gain high-half write" : "knot read");
+        address = knot_address(2, step % 3, step % KNOTS);
+        old_value = 32'(pending_knot[2][step % 3][step % KNOTS]);
+        new_value = (old_value ^ 32'(rng.range(1, 16383))) & knot_mask(2);
+        if (kind == 1) begin
+            write_register(MAP_SELECT, 32'h0);
+            write_register(MAP_TILE, 32'(tile));
+            old_word = gain_map[tile];
+            new_word = random_gain_word(1000, 9000, 64);
+            write_register(MAP_DATA, new_word[31:0]);
+            address   = MAP_DATA;
+            new_value = new_word[63:32];
+        end
+
+        reg_cycles(2);
+        host_free_time = -1.0;
+        fork
+            begin
+                transfer(write, address, new_value, error, value, acknowledged);
+            end
+            begin
+                reg_cycles(offset + 1);
+                reg_rst_n <= 1'b0;
+                reset_edge = reg_edges + 1;
+                // the port is in reset from edge e + 2: the host drops its request
+                while (reg_edges < reset_edge + 2)
+                    @(negedge reg_clk);
+                host_abort = 1'b1;
+                while (reg_edges < reset_edge + 3)
+                    @(negedge reg_clk);
+                reg_rst_n <= 1'b1;
+            end
+        join
+        swept_acknowledged = acknowledged;
+        if (acknowledged)
+            sweep_acknowledged++;
+        else
+            sweep_dropped++;
+        if (acknowledged && error)
+            fail("transfer refused around a register reset");
+        if (acknowledged && !error && kind == 2 && value !== old_value)
+            fail("knot read around a register reset returned wrong data");
+
+        // first access in the first cycle of normal operation (edge r + 2)
+        while (reg_edges < reset_edge + 4 + 1)
+            @(negedge reg_clk);
+        host_free_time = $realtime;
+        if (kind == 1) begin
+            write_register(MAP_SELECT, 32'h0);
+            write_register(MAP_TILE, 32'(tile));
+            transfer(1'b0, MAP_DATA, 32'h0, error, low, acknowledged);
+            transfer(1'b0, MAP_DATA, 32'h0, error, value, acknowledged);
+            if ({value, low} !== old_word && {value, low} !== new_word)
+                fail($sformatf("gain word %0d is %h after a register reset, neither old nor new", tile, {value, low}));
+            else if (swept_acknowledged && {value, low} !== new_word && old_word !== new_word)
+                fail("gain word not written by an acknowledged transfer");
+            gain_map[tile] = {value, low};
+            map_half = 1'b0;
+            map_tile = (tile + 1) % TILES;
+        end else begin
+            transfer(1'b0, address, 32'h0, error, value, acknowledged);
+            if (error)
+                fail("first access after a register reset refused");
+            if (value !== old_value && !(write && value === new_value))
+                fail($sformatf("knot is %h after a register reset, neither old %h nor new %h", value, old_value,
+                               new_value));
+            else if (write && swept_acknowledged && value !== new_value)
+                fail("knot not written by an acknowledged transfer");
+            pending_knot[2][step % 3][step % KNOTS] = int'(value);
+            // the cut transfer must never complete late over a later write
+            write_register(address, old_value ^ 32'h0000_1111);
+            reg_cycles(6);
+            read_register(address, value);
+        end
+        expect_register(BRIDGE_STATUS, 32'h0, 32'h2);
+        context_text = "";
+    endtask
+
+    task automatic test_register_reset();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        logic [31:0] value;
+        bit error;
+        bit acknowledged;
+        bit cut;
+        int line_pairs;
+
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        for (int color = 0; color < 3; color++)
+            for (int i = 0; i < KNOTS; i++)
+                write_register(knot_address(2, color, i), 32'(rng.below(16384)));
+        pending_knot_known[2] = 1'b1;
+        load_gain_rows(8, 1);
+        background_line_pairs  = 82;
+        background_frame_lines = 12;
+        write_register(WINDOW_X, 32'd12);
+        write_register(WINDOW_Y, 32'd2);
+        write_register(CONTROL, 32'd1);
+        commit();
+        line_pairs = 82;
+
+        // TRANSFER_CUT set by a pixel reset that overtakes transfers
+        cut = 1'b0;
+        for (int attempt = 0; attempt < 12 && !cut; attempt++) begin
+            fork
+                begin
+                    pix_cycles(attempt);
+                    pixel_reset(reset_cycles());
+                end
+                begin
+                    transfer(1'b1, knot_address(2, 0, 0), 32'(pending_knot[2][0][0]), error, value, acknowledged);
+                end
+            join
+            settle_after_pixel_reset();
+            transfer(1'b0, BRIDGE_STATUS, 32'h0, error, value, acknowledged);
+            cut = value[TRANSFER_CUT];
+        end
+        if (!cut)
+            fail("no pixel reset during a transfer set TRANSFER_CUT");
+        reset_pixel_model();
+
+        // --- register reset alone in mid-traffic: the stream is untouched
+        write_register(WINDOW_X, 32'd12);
+        write_register(WINDOW_Y, 32'd2);
+        write_register(CONTROL, 32'd1);
+        commit();
+        fork
+            begin
+                push_frame(line_pairs, 24, 4, MODE_MODEL);
+                push_idle(30);
+                push_frame(line_pairs, 24, 4, MODE_MODEL);
+                push_idle(30);
+            end
+            begin
+                pix_cycles(300 + rng.below(300));
+                @(negedge reg_clk);
+                register_reset(4);
+                reg_cycles(2);
+                host_free_time = $realtime;
+                expect_register(ID, ID_VALUE);
+                expect_register(BRIDGE_STATUS, 32'h0);
+                read_register(WINDOW_X, value);
+                read_register(CONTROL, value);
+                read_register(knot_address(0, 1, 9), value);
+                read_register(STATUS, value);
+            end
+        join
+        wait_flight_empty();
+
+        // --- register reset in each cycle of a transfer
+        start_background();
+        for (int offset = -1; offset <= 9; offset++)
+            swept_register_reset(0, offset, offset + 1);
+        for (int offset = -1; offset <= 9; offset++)
+            swept_register_reset(1, offset, offset + 20);
+        for (int offset = -1; offset <= 9; offset++)
+            swept_register_reset(2, offset, offset + 40);
+        background = 1'b0;
+        wait_flight_empty();
+        $display("INFO register reset sweep: %0d transfers acknowledged, %0d never acknowledged", sweep_acknowledged,
+                 sweep_dropped);
+        if (sweep_acknowledged == 0 || sweep_dropped == 0)
+            fail("the register reset sweep missed an outcome");
+
+        // --- both resets together from random states
+        for (int round = 0; round < 6; round++) begin
+            int pixel_start;
+            int register_start;
+            int pixel_length;
+            int register_length;
+            logic [15:0] address;
+            logic [31:0] old_value;
+            logic [31:0] new_value;
+            write_register(WINDOW_X, 32'd12);
+            write_register(WINDOW_Y, 32'd2);
+            write_register(CONTROL, 32'd1);
+            commit();
+            address   = knot_address(2, round % 3, 5 + round);
+            old_value = 32'(pending_knot[2][round % 3][5 + round]);
+            new_value = old_value ^ 32'h0000_0F0F;
+            pixel_start     = rng.below(40);
+            register_start  = rng.below(10);
+            pixel_length    = reset_cycles() + (round % 2 == 0 ? 0 : rng.below(20));
+            register_length = 4 + (round % 2 == 0 ? 0 : rng.below(4));
+            fork
+                begin
+                    push_frame(line_pairs, 10, 4, MODE_MODEL);
+                    push_idle(30);
+                end
+                begin
+                    pix_cycles(200 + rng.below(300));
+                    fork
+                        begin
+                            transfer(1'b1, address, new_value, error, value, acknowledged);
+                        end
+                        begin
+                            pix_cycles(pixel_start);
+                            pixel_reset(pixel_length);
+                        end
+                        begin
+                            int reset_edge;
+                            reg_cycles(register_start);
+                            reg_rst_n <= 1'b0;
+                            reset_edge = reg_edges + 1;
+                            while (reg_edges < reset_edge + 2)
+                                @(negedge reg_clk);
+                            host_abort = 1'b1;
+                            while (reg_edges < reset_edge + register_length - 1)
+                                @(negedge reg_clk);
+                            reg_rst_n <= 1'b1;
+                            @(negedge reg_clk);
+                        end
+                    join
+                end
+            join
+            wait_flight_empty();
+            reset_pixel_model();
+            reg_cycles(2);
+            host_free_time = $realtime;
+            expect_register(ID, ID_VALUE);
+            settle_after_pixel_reset();
+            expect_register(BRIDGE_STATUS, 32'h0, 32'h1);
+            expect_register(STATUS, 32'h0);
+            expect_register(CONTROL, 32'h0);
+            transfer(1'b0, address, 32'h0, error, value, acknowledged);
+            if (error || (value !== old_value && value !== new_value))
+                fail($sformatf("knot %h is %h after both resets, neither old %h nor new %h", address, value,
+                               old_value, new_value));
+            pending_knot[2][round % 3][5 + round] = int'(value);
+            write_register(address, old_value ^ 32'h0000_2222);
+            reg_cycles(8);
+            read_register(address, value);
+            read_register(knot_address(0, round % 3, 11), value);
+            write_register(MAP_SELECT, 32'h0);
+            write_register(MAP_TILE, 32'(rng.below(200)));
+            read_register(MAP_DATA, value);
+            read_register(MAP_DATA, value);
+        end
+
+        // corrected frames still match after all resets
+        write_register(WINDOW_X, 32'd12);
+        write_register(WINDOW_Y, 32'd2);
+        write_register(CONTROL, 32'd1);
+        commit();
+        push_frame(line_pairs, 24, 4, MODE_MODEL);
+        push_idle(30);
+        wait_flight_empty();
+    endtask
+
+    // ========================================================================
+    // Run control
+    // ========================================================================
+
+    task automatic finish_bench();
+        $display("FIGURE latency_cycles %0d", max_latency);
+        $display("INFO %0d pairs in, %0d out, %0d corrected (%0d checked by the bench model, %0d unchecked), %0d transfers, longest transfer %0d cycles",
+                 pairs_taken, pairs_out, pairs_corrected, pairs_model_checked, pairs_unchecked, transfers,
+                 max_transfer_cycles);
+        if (error_count == 0 && pairs_out == 0) begin
+            error_count = 1;
+            first_error = "no pair left the block";
+        end
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+        $finish;
+    endtask
+
+    real watchdog_ns = 0;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        // about three times the longest run of each test
+        case (test_name)
+            "workload", "unit_gain", "passthrough", "register_reset": watchdog_ns = 2.0e6;
+            "stress":                                                 watchdog_ns = 9.0e6;
+            default:                                                  watchdog_ns = 6.0e6;
+        endcase
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+                finish_bench();
+            end
+        join_none
+        power_on_reset();
+        $display("INFO test %s seed %0d, pix_clk %0.3f ns, reg_clk phase %0.3f ns", test_name, seed, pix_period,
+                 reg_phase);
+        case (test_name)
+            "workload":      test_workload();
+            "passthrough":   test_passthrough();
+            "unit_gain":     test_unit_gain();
+            "correction":    test_case("correction");
+            "window_origin": test_case("window_origin");
+            "commit":        test_case("commit");
+            "stress":        test_case("stress");
+            "gain_accuracy": test_case("gain_accuracy");
+            "registers":     test_registers();
+            "pixel_reset":   test_pixel_reset();
+            "register_reset": test_register_reset();
+            default:         fail({"unknown test ", test_name});
+        endcase
+        wait_flight_empty();
+        finish_bench();
+    end
+
+endmodule
