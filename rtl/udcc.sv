@@ -287,6 +287,7 @@ module udcc #(
     logic [2:0][31:0]     accumulate_write_data;
     logic                 accumulate_port0_soon;
     logic                 accumulate_idle;
+    logic                 tap_stress_frame;
     logic                 update_start;
     logic                 update_enable;
     logic                 update_write;
@@ -310,7 +311,7 @@ module udcc #(
         .tap_tile_row     (tap_tile_row),
         .tap_tile_column  (tap_tile_column),
         .tap_value        (tap_value),
-        .stress_frame     (stress_frame),
+        .stress_frame     (tap_stress_frame),
         .aging_weight     (aging_weight),
         .accumulate_shift (accumulate_shift),
         .read_enable      (accumulate_read),
@@ -367,6 +368,7 @@ module udcc #(
         .accumulate_idle      (accumulate_idle),
         .update_running       (update_running),
         .stress_frame         (stress_frame),
+        .tap_stress_frame     (tap_stress_frame),
         .maps_busy            (maps_busy),
         .update_start         (update_start)
     );

@@ -22,6 +22,7 @@ module udcc_frame_control (
     input  logic        accumulate_idle,
     input  logic        update_running,
     output logic        stress_frame,
+    output logic        tap_stress_frame,
     output logic        maps_busy,
     output logic        update_start
 );
@@ -59,7 +60,8 @@ module udcc_frame_control (
         end
     end
 
-    // end of the frame's active part
+    // End of the frame's active part. A window that ends at or after line
+    // ACTIVE_LINES gives no update in that frame.
     always_ff @(posedge pix_clk) begin
         if (pix_reset || tap_frame) begin
             last_line_seen  <= 1'b0;
@@ -69,7 +71,7 @@ module udcc_frame_control (
             if (tap_valid && tap_line == active_lines - 12'd1) begin
                 last_line_seen <= 1'b1;
             end
-            if (tap_valid && tap_in_window && tap_window_last_line) begin
+            if (tap_valid && tap_in_window && tap_window_last_line && tap_line < active_lines) begin
                 window_end_seen <= 1'b1;
             end
             if (update_start) begin
@@ -85,6 +87,11 @@ module udcc_frame_control (
             idle_count <= idle_count + 6'd1;
         end
     end
+
+    // A frame's first pair is judged with its own frame, on the settings
+    // loaded as it entered R7, while the held bit still describes the frame
+    // before it.
+    assign tap_stress_frame = tap_frame ? next_stress : stress_frame;
 
     // update start and busy maps
     assign update_start = stress_frame && !update_started && !update_running

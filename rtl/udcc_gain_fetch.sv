@@ -135,10 +135,16 @@ module udcc_gain_fetch (
     assign demand_plan   = row_plan(tile_row, tile_line[1]);
     assign prefetch_plan = row_plan(next_row, next_line[1]);
 
-    // A write that lands on the held tile (0, 0) is read again, unless the
-    // next frame has already started
-    assign write_hit      = gain_write & (gain_write_tile == 10'd0);
-    assign refresh_wanted = holding & (write_hit | refresh_pending) & ~frame_start_taken;
+    // The fetch holds tile (0, 0) from the end of a window, and from a frame
+    // start, until the next window pair. A write to that tile is read again
+    // while the fetch holds it. Otherwise it waits for the window's last
+    // line, which reads tile (0, 0) anyway, or for the next frame start,
+    // which matters only after a frame whose window never ended.
+    logic closing_prefetch;
+
+    assign closing_prefetch = prefetch & window_last_line;
+    assign write_hit        = gain_write & (gain_write_tile == 10'd0);
+    assign refresh_wanted   = (holding | frame_start_taken) & ~window_pair & (write_hit | refresh_pending);
 
     always_comb begin
         wanted           = 2'b00;
@@ -199,19 +205,22 @@ module udcc_gain_fetch (
             holding         <= 1'b1;
             refresh_pending <= 1'b0;
         end else begin
-            if (frame_start_taken) begin
+            if (closing_prefetch) begin
+                holding <= 1'b1;
+            end else if (window_pair) begin
                 holding <= 1'b0;
-            end else if (prefetch & window_last_line) begin
+            end else if (frame_start_taken) begin
                 holding <= 1'b1;
             end
-            refresh_pending <= refresh_wanted & ~refresh_issued;
+            refresh_pending <= (write_hit | refresh_pending) & ~(refresh_issued | closing_prefetch);
         end
     end
 
-    // A refresh issued for a write at the frame start edge is dropped: that
-    // write belongs to the new frame, and a window at (0, 0) reads column 1
-    // in the next cycle.
-    assign gain_read_enable[0]     = request[0] & ~(request_refresh & frame_start_taken);
+    // A refresh that meets the frame's first window pair is dropped, because
+    // that pair reads column 1 in the next cycle. Such a refresh serves a
+    // write made after the frame start edge, which the frame may or may not
+    // see.
+    assign gain_read_enable[0]     = request[0] & ~(request_refresh & window_pair);
     assign gain_read_enable[1]     = request[1];
     assign gain_read_address[8:0]  = {request_row[0], request_column};
     assign gain_read_address[17:9] = {request_row[1], request_column};
@@ -237,10 +246,20 @@ module udcc_gain_fetch (
     end
 
     // Read data holds until its capture only because the port is never
-    // clocked in the cycle after a read. The check starts after the reset,
-    // when both signals are known.
+    // clocked in the cycle after a read. A start from random state can look
+    // like a read in the previous cycle, so the check waits for the reset to
+    // set this mark. Its value differs from both an all-zero and an all-one
+    // start.
+    logic [1:0] reset_mark;
+
     always_ff @(posedge clock) begin
-        if (!reset) begin
+        if (reset) begin
+            reset_mark <= 2'b01;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset && reset_mark == 2'b01) begin
             assert (!(gain_read_enable[0] && read_sampled[0]));
             assert (!(gain_read_enable[1] && read_sampled[1]));
         end

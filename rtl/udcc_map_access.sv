@@ -362,8 +362,19 @@ module udcc_map_access (
         end
     end
 
+    // A start from random state can look like an access in the previous
+    // cycle, so the checks wait for the reset to set this mark. Its value
+    // differs from both an all-zero and an all-one start.
+    logic [1:0] reset_mark;
+
     always_ff @(posedge pix_clk) begin
-        if (!pix_reset) begin
+        if (pix_reset) begin
+            reset_mark <= 2'b01;
+        end
+    end
+
+    always_ff @(posedge pix_clk) begin
+        if (!pix_reset && reset_mark == 2'b01) begin
             assert ((gain_enable0 & gain_enable0_previous) == '0);
             assert ((stress_enable0 & stress_enable0_previous) == '0);
             assert ((stress_enable1 & stress_enable1_previous) == '0);

@@ -68,49 +68,64 @@ module udcc_regamma #(
     // The leading one moves to bit 15, and the bits below it form the fraction
     assign normalized = value << (4'd15 - band);
 
-    // One knot per band: bit b of the selected knot
-    function automatic logic [11:0] band_knot(logic [15:0] select, int first, int step);
+    // Segment select, one-hot. Bands below 8 (all bands at S = 16) hold one
+    // segment, and the bits below the leading one split the bright bands.
+    logic [SEGMENTS-1:0] segment_select;
+
+    if (SEGMENTS == 32) begin : g_segment_32
+        for (genvar index = 0; index < 8; index++) begin : g_one
+            assign segment_select[index] = band_select[index];
+        end
+
+        for (genvar index = 8; index < 16; index++) begin : g_two
+            localparam int BAND = (index + 8) / 2;
+
+            assign segment_select[index] = band_select[BAND] & (value[BAND-1] == 1'(index % 2));
+        end
+
+        for (genvar index = 16; index < 32; index++) begin : g_four
+            localparam int BAND = (index + 32) / 4;
+
+            assign segment_select[index] = band_select[BAND] & (value[BAND-1:BAND-2] == 2'(index % 4));
+        end
+    end else begin : g_segment_16
+        assign segment_select = band_select;
+    end
+
+    // Knot at the start and at the end of the selected segment
+    function automatic logic [11:0] segment_knot(logic [SEGMENTS-1:0] select, int first);
         logic [11:0] result;
         for (int bit_index = 0; bit_index < 12; bit_index++) begin
-            logic [15:0] column;
-            for (int position = 0; position < 16; position++) begin
-                column[position] = knot[first + step * position][bit_index];
+            logic [SEGMENTS-1:0] column;
+            for (int segment = 0; segment < SEGMENTS; segment++) begin
+                column[segment] = knot[first + segment][bit_index];
             end
             result[bit_index] = |(select & column);
         end
         return result;
     endfunction
 
-    if (SEGMENTS == 32) begin : g_two_per_band
-        // Each band has two segments, split by the bit below the leading
-        // one. Both differences are formed and that bit picks one at the end.
-        logic [11:0] even_knot;
-        logic [11:0] odd_knot;
-        logic [11:0] next_knot;
-        logic [12:0] even_difference;
-        logic [12:0] odd_difference;
-        logic        upper_half;
+    logic [11:0] upper_knot;
 
-        assign even_knot  = band_knot(band_select, 0, 2);
-        assign odd_knot   = band_knot(band_select, 1, 2);
-        assign next_knot  = band_knot(band_select, 2, 2);
-        assign upper_half = |(band_select & {value[14:0], value[0]});
+    assign lower_knot = segment_knot(segment_select, 0);
+    assign upper_knot = segment_knot(segment_select, 1);
+    assign difference = {1'b0, upper_knot} - {1'b0, lower_knot};
 
-        assign even_difference = {1'b0, odd_knot} - {1'b0, even_knot};
-        assign odd_difference  = {1'b0, next_knot} - {1'b0, odd_knot};
-
-        assign lower_knot = upper_half ? odd_knot : even_knot;
-        assign difference = upper_half ? odd_difference : even_difference;
-        assign fraction   = normalized[13:0];
-    end else begin : g_one_per_band
-        logic [11:0] upper_knot;
-
-        assign lower_knot = band_knot(band_select, 0, 1);
-        assign upper_knot = band_knot(band_select, 1, 1);
-
-        assign difference = {1'b0, upper_knot} - {1'b0, lower_knot};
-
-        // Band 0 spans 0 and 1, so its fraction is the value at bit 13
+    // Fraction: the bits below the leading one, less the segment bits. Band 0
+    // spans 0 and 1, so its fraction is the value at bit 13.
+    if (SEGMENTS == 32) begin : g_fraction_32
+        always_comb begin
+            if (band_select[0]) begin
+                fraction = {value[0], 13'd0};
+            end else if (!band[3]) begin
+                fraction = normalized[14:1];
+            end else if (!band[2]) begin
+                fraction = normalized[13:0];
+            end else begin
+                fraction = {normalized[12:0], 1'b0};
+            end
+        end
+    end else begin : g_fraction_16
         assign fraction = band_select[0] ? {value[0], 13'd0} : normalized[14:1];
     end
 

@@ -164,17 +164,56 @@ module udcc_registers #(
 
     assign knot_write = accepted_write && knot_address;
 
-    always_ff @(posedge pix_clk) begin
-        for (int color = 0; color < 3; color++) begin
-            for (int index = 0; index < KNOTS; index++) begin
-                if (knot_write && int'(knot_color) == color && int'(knot_index) == index) begin
-                    case (knot_curve)
-                        2'd1:    degamma_pending[color][index]    <= access_write_data[15:0];
-                        2'd2:    regamma_pending[color][index]    <= access_write_data[11:0];
-                        default: efficiency_pending[color][index] <= access_write_data[13:0];
-                    endcase
-                end
+    // Each knot word loads on its own clock gate, so the write data fans out
+    // to the knot flops without a hold multiplexer in front of each.
+    for (genvar color = 0; color < 3; color++) begin : pending_color
+        for (genvar index = 0; index < KNOTS; index++) begin : pending_knot
+            logic        word_write;
+            logic        degamma_clock;
+            logic        regamma_clock;
+            logic        efficiency_clock;
+            logic [15:0] degamma_word;
+            logic [11:0] regamma_word;
+            logic [13:0] efficiency_word;
+
+            assign word_write = knot_write && (int'(knot_color) == color) && (int'(knot_index) == index);
+
+            udcc_clock_gate u_degamma_gate (
+                .clock       (pix_clk),
+                .enable      (word_write && (knot_curve == 2'd1)),
+                .test_enable (scan_enable),
+                .gated_clock (degamma_clock)
+            );
+
+            udcc_clock_gate u_regamma_gate (
+                .clock       (pix_clk),
+                .enable      (word_write && (knot_curve == 2'd2)),
+                .test_enable (scan_enable),
+                .gated_clock (regamma_clock)
+            );
+
+            udcc_clock_gate u_efficiency_gate (
+                .clock       (pix_clk),
+                .enable      (word_write && (knot_curve == 2'd3)),
+                .test_enable (scan_enable),
+                .gated_clock (efficiency_clock)
+            );
+
+            always_ff @(posedge degamma_clock) begin
+                degamma_word <= access_write_data[15:0];
             end
+
+            always_ff @(posedge regamma_clock) begin
+                regamma_word <= access_write_data[11:0];
+            end
+
+            always_ff @(posedge efficiency_clock) begin
+                efficiency_word <= access_write_data[13:0];
+            end
+
+            assign degamma_pending[color][index]    = degamma_word;
+            assign regamma_pending[color][index]    = regamma_word;
+            assign efficiency_pending[color][index] = efficiency_word;
         end
     end
 

@@ -42,6 +42,8 @@ module udcc_stress (
 
     logic [16:0] first_sum [3];
     logic [17:0] tile_sum  [3];
+    logic [23:0] tile_weight;
+    logic [4:0]  tile_shift;
     logic        tile_done;
 
     assign tile_done = tap_valid && tap_in_window && tap_second_pair && stress_frame;
@@ -55,6 +57,16 @@ module udcc_stress (
                 tile_sum[color] <= 18'(first_sum[color]) + 18'(tap_value[color*16 +: 16])
                                    + 18'(tap_value[(color+3)*16 +: 16]);
             end
+        end
+    end
+
+    // The weight and shift are taken with the tile's last pair, because a
+    // frame start right behind it loads the next frame's settings at the
+    // following edge.
+    always_ff @(posedge pix_clk) begin
+        if (tile_done) begin
+            tile_weight <= aging_weight;
+            tile_shift  <= accumulate_shift;
         end
     end
 
@@ -121,7 +133,7 @@ module udcc_stress (
 
     // The rounding half enters the multiplier as an addend. Shifts above 27
     // drop it, which is exact because the product is below 2^26.
-    assign rounding = (accumulate_shift == 5'd0) ? 27'd0 : (27'd1 << (accumulate_shift - 5'd1));
+    assign rounding = (tile_shift == 5'd0) ? 27'd0 : (27'd1 << (tile_shift - 5'd1));
 
     for (genvar color = 0; color < 3; color++) begin : weight_color
         logic [26:0] product_sum;
@@ -136,7 +148,7 @@ module udcc_stress (
             .WIDTH               (27)
         ) u_multiplier (
             .multiplicand (tile_sum[color]),
-            .multiplier   (aging_weight[color*8 +: 8]),
+            .multiplier   (tile_weight[color*8 +: 8]),
             .addends      (rounding),
             .sum          (product_sum),
             .carry        (product_carry)
@@ -150,7 +162,7 @@ module udcc_stress (
                 weighted_carry[color] <= product_carry;
             end
             if (stage2) begin
-                increment[color] <= product >> accumulate_shift;
+                increment[color] <= product >> tile_shift;
             end
         end
     end
@@ -180,9 +192,20 @@ module udcc_stress (
     // Checks
     // ------------------------------------------------------------------------
 
+    // A start from random state can look like an access in the previous
+    // cycle, so the checks wait for the reset to set this mark. Its value
+    // differs from both an all-zero and an all-one start.
+    logic [1:0] reset_mark;
+
+    always_ff @(posedge pix_clk) begin
+        if (pix_reset) begin
+            reset_mark <= 2'b01;
+        end
+    end
+
     // stage2 is the read of the previous cycle
     always_ff @(posedge pix_clk) begin
-        if (!pix_reset) begin
+        if (!pix_reset && reset_mark == 2'b01) begin
             assert (!(read_enable && stage2));
         end
     end
