@@ -72,7 +72,7 @@
       "+test=registers +seed=6",
       "+test=pixel_reset +seed=4",
       "+test=register_reset +seed=5",
-      "+test=pixel_reset +seed=7"
+      "+test=frame_start +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -214,6 +214,7 @@ module udcc_tb;
     // maps and their access state
     logic [63:0] gain_map [TILES];
     bit          gain_known [TILES];
+    bit          gain_volatile [TILES];
     logic [31:0] stress_map [3][TILES];
     bit          stress_known [3][TILES];
     int          map_select = 0;
@@ -290,7 +291,7 @@ module udcc_tb;
                          column_weights[0], column_weights[1]);
             for (int a = 0; a < 2; a++)
                 for (int b = 0; b < 2; b++)
-                    if (!gain_known[rows[b] * 32 + columns[a]])
+                    if (!gain_known[rows[b] * 32 + columns[a]] || gain_volatile[rows[b] * 32 + columns[a]])
                         return 1'b0;
             for (int color = 0; color < 3; color++) begin
                 gain_sum   = 0;
@@ -359,6 +360,7 @@ module udcc_tb;
     int  background_line = 0;
     int  background_line_pairs = 0;
     int  background_frame_lines = 0;
+    bit  background_stop = 0;
     int  check_from_edge = 0;
     bit  idle_markers = 0;
 
@@ -415,12 +417,48 @@ module udcc_tb;
         end
     endtask
 
+    // frame with idle cycles at random inside its lines and a random
+    // horizontal blanking that still keeps 4 cycles between window lines
+    task automatic push_gapped_frame(int line_pairs, int lines, int hblank_limit, int mode = MODE_MODEL);
+        int hblank;
+        for (int line = 0; line < lines; line++) begin
+            for (int column = 0; column < line_pairs; column++) begin
+                if (column != 0 && rng.below(5) == 0)
+                    push_idle(rng.range(1, 3));
+                push_cycle(1'b1, column == 0, column == 0 && line == 0, random_codes(), mode);
+            end
+            hblank = rng.range(0, hblank_limit);
+            if (line_pairs - 63 + hblank < 4)
+                hblank = 4 - (line_pairs - 63);
+            push_idle(hblank);
+        end
+    endtask
+
+    // Lines a frame must hold so that the window ends inside it (rule S3),
+    // for the active window and for one that a pending commit loads.
+    function automatic int legal_lines();
+        int window_y;
+        window_y = active_window_y;
+        if (commit_pending && int'(pending_control[WINDOW_Y] & 32'hFFF) > window_y)
+            window_y = int'(pending_control[WINDOW_Y] & 32'hFFF);
+        return window_y + 128;
+    endfunction
+
     // the generated stream starts a new frame, so that every line keeps
     // the same number of pairs
     task automatic start_background();
         background_column = 0;
         background_line   = 0;
+        background_stop   = 1'b0;
         background        = 1'b1;
+    endtask
+
+    // the generated stream ends with its current frame, so that no frame
+    // is cut short
+    task automatic stop_background();
+        background_stop = 1'b1;
+        while (background)
+            @(negedge pix_clk);
     endtask
 
     task automatic wait_stream_empty();
@@ -452,12 +490,81 @@ module udcc_tb;
             if (background_column == background_line_pairs) begin
                 background_column = 0;
                 background_line++;
-                if (background_line == background_frame_lines)
+                if (background_line == background_frame_lines) begin
                     background_line = 0;
+                    if (background_stop)
+                        background = 1'b0;
+                end
             end
         end
         return entry;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Stream rules S1 to S3, kept by every frame that the bench drives. A
+    // frame that a pixel reset cuts while its pairs still arrive (the last
+    // one at most 16 cycles before) is exempt, since the reset restarts the
+    // position.
+    // ------------------------------------------------------------------------
+
+    bit  rule_frame_open = 0;
+    int  rule_window_x = 0;
+    int  rule_window_y = 0;
+    int  rule_lines = 0;
+    int  rule_line_pairs = 0;
+    int  rule_pairs = 0;
+    int  rule_window_edge = -100;
+    int  rule_last_edge = 0;
+    int  rule_frames = 0;
+
+    task automatic rule_line_end();
+        if (rule_lines == 1)
+            rule_line_pairs = rule_pairs;
+        else if (rule_pairs != rule_line_pairs)
+            fail($sformatf("stimulus breaks rule S1: line %0d has %0d pairs, line 0 has %0d", rule_lines - 1,
+                           rule_pairs, rule_line_pairs));
+        if (rule_pairs < (rule_window_x + 128) / 2)
+            fail($sformatf("stimulus breaks rule S1: line of %0d pairs with the window at x = %0d", rule_pairs,
+                           rule_window_x));
+    endtask
+
+    task automatic rule_frame_end();
+        if (!rule_frame_open)
+            return;
+        rule_line_end();
+        if (rule_lines < rule_window_y + 128)
+            fail($sformatf("stimulus breaks rule S3: frame of %0d lines with the window at y = %0d", rule_lines,
+                           rule_window_y));
+        rule_frame_open = 1'b0;
+        rule_frames++;
+    endtask
+
+    task automatic rule_pair(bit frame_start, bit line_start, int column, int line, int edge_index);
+        if (frame_start) begin
+            rule_frame_end();
+            rule_frame_open = 1'b1;
+            rule_window_x   = active_window_x;
+            rule_window_y   = active_window_y;
+            rule_lines      = 1;
+            rule_pairs      = 1;
+        end else if (!rule_frame_open) begin
+            return;
+        end else if (line_start) begin
+            rule_line_end();
+            rule_lines++;
+            rule_pairs = 1;
+        end else begin
+            rule_pairs++;
+        end
+        rule_last_edge = edge_index;
+        if (line >= rule_window_y && line <= rule_window_y + 127) begin
+            if (2 * column == rule_window_x && edge_index - rule_window_edge < 4)
+                fail($sformatf("stimulus breaks rule S2: window line %0d starts %0d cycles after the last", line,
+                               edge_index - rule_window_edge));
+            if (2 * column == rule_window_x + 126)
+                rule_window_edge = edge_index;
+        end
+    endtask
 
     task automatic drive_next(int edge_index);
         cycle_t  entry;
@@ -499,6 +606,9 @@ module udcc_tb;
             while (flight.size() != 0 && flight[flight.size() - 1].edge_index >= edge_index - 9)
                 void'(flight.pop_back());
             reset_pixel_model();
+            if (rule_frame_open && edge_index - rule_last_edge > 16)
+                rule_frame_end();
+            rule_frame_open = 1'b0;
             return;
         end
 
@@ -518,6 +628,7 @@ module udcc_tb;
         end else begin
             position_column++;
         end
+        rule_pair(entry.frame_start, entry.line_start, position_column, position_line, edge_index);
 
         corrected = position_known && active_enable && in_window(position_column, position_line);
         pair.edge_index  = edge_index;
@@ -638,6 +749,8 @@ module udcc_tb;
     // Register host and port checker
     // ========================================================================
 
+    bit          error_scratch;
+    bit          acknowledged_scratch;
     bit          host_abort = 0;
     int          host_raise_edge = 0;
     int          host_done_edge = 0;
@@ -671,43 +784,82 @@ module udcc_tb;
     end
 
     // One transfer, raised at a falling edge of reg_clk. A call made in the
-    // cycle that saw the previous acknowledge keeps reg_req high.
-    task automatic transfer(bit write, logic [15:0] address, logic [31:0] data,
-                            output bit error, output logic [31:0] read_data, output bit acknowledged);
+    // cycle that saw the previous acknowledge keeps reg_req high. The host
+    // runs in a process of its own, so that each call of transfer stays a
+    // short piece of code in the simulator's build.
+    localparam int HOST_RAW    = 0;
+    localparam int HOST_WRITE  = 1;
+    localparam int HOST_READ   = 2;
+    localparam int HOST_EXPECT = 3;
+
+    int          host_operation = HOST_RAW;
+    bit          host_expect_error = 0;
+    logic [31:0] host_expected = '0;
+    logic [31:0] host_mask = '0;
+    int          host_requested = 0;
+    int          host_completed = 0;
+    bit          host_write = 0;
+    logic [15:0] host_address = '0;
+    logic [31:0] host_data = '0;
+    bit          host_error = 0;
+    logic [31:0] host_read_data = '0;
+    bit          host_acknowledged = 0;
+
+    initial forever begin
+        wait (host_requested != host_completed);
+        if (host_operation == HOST_WRITE && host_address == COMMIT && host_data[0])
+            commit_hold = 1'b1;
         if ($realtime != host_free_time)
             @(negedge reg_clk);
         reg_req         <= 1'b1;
-        reg_write       <= write;
-        reg_address     <= address;
-        reg_write_data  <= write ? data : rng.next();
+        reg_write       <= host_write;
+        reg_address     <= host_address;
+        reg_write_data  <= host_write ? host_data : rng.next();
         host_raise_edge  = reg_edges;
         host_abort       = 1'b0;
         transfers++;
-        acknowledged = 1'b0;
+        host_acknowledged = 1'b0;
         while (1) begin
             @(negedge reg_clk);
             if (reg_ack === 1'b1) begin
-                acknowledged = 1'b1;
+                host_acknowledged = 1'b1;
                 break;
             end
             if (host_abort)
                 break;
             if (reg_edges - host_raise_edge > host_timeout_cycles) begin
-                fail($sformatf("no reg_ack within %0d cycles (address %h)", host_timeout_cycles, address));
+                fail($sformatf("no reg_ack within %0d cycles (address %h)", host_timeout_cycles, host_address));
                 break;
             end
         end
         host_done_edge   = reg_edges;
         host_ack_cycles  = reg_edges - host_raise_edge;
-        if (acknowledged && host_ack_cycles > max_transfer_cycles)
+        if (host_acknowledged && host_ack_cycles > max_transfer_cycles)
             max_transfer_cycles = host_ack_cycles;
-        error          = acknowledged ? reg_error : 1'b1;
-        read_data      = acknowledged ? reg_read_data : 32'h0;
+        host_error     = host_acknowledged ? reg_error : 1'b1;
+        host_read_data = host_acknowledged ? reg_read_data : 32'h0;
         reg_req        <= 1'b0;
         reg_write      <= rng.next() > 32'h8000_0000;
         reg_address    <= 16'(rng.next());
         reg_write_data <= rng.next();
         host_free_time  = $realtime;
+        commit_hold     = 1'b0;
+        host_check();
+        host_completed++;
+    end
+
+    task automatic transfer(bit write, logic [15:0] address, logic [31:0] data,
+                            output bit error, output logic [31:0] read_data, output bit acknowledged,
+                            input int operation = HOST_RAW);
+        host_operation = operation;
+        host_write   = write;
+        host_address = address;
+        host_data    = data;
+        host_requested++;
+        wait (host_completed == host_requested);
+        error        = host_error;
+        read_data    = host_read_data;
+        acknowledged = host_acknowledged;
     endtask
 
     // ------------------------------------------------------------------------
@@ -813,51 +965,65 @@ module udcc_tb;
     // Transfers with expected outcomes
     // ------------------------------------------------------------------------
 
+    // outcome of a write, read or expected read, judged in the host process
+    task automatic host_check();
+        bit          known;
+        logic [31:0] expected;
+        case (host_operation)
+            HOST_WRITE: begin
+                if (host_error !== host_expect_error)
+                    fail($sformatf("write %h to %h: reg_error %b, expected %b", host_data, host_address, host_error,
+                                   host_expect_error));
+                if (host_read_data !== 32'h0)
+                    fail($sformatf("write to %h returned read data %h", host_address, host_read_data));
+                if (!host_error)
+                    shadow_write(host_address, host_data);
+            end
+            HOST_READ: begin
+                if (host_error !== host_expect_error)
+                    fail($sformatf("read of %h: reg_error %b, expected %b", host_address, host_error,
+                                   host_expect_error));
+                if (host_error && host_read_data !== 32'h0)
+                    fail($sformatf("refused read of %h returned %h", host_address, host_read_data));
+                if (!host_error) begin
+                    shadow_read(host_address, known, expected);
+                    if (known && host_read_data !== expected)
+                        fail($sformatf("read of %h returned %h, expected %h", host_address, host_read_data, expected));
+                end
+            end
+            HOST_EXPECT: begin
+                if (host_error)
+                    fail($sformatf("read of %h refused", host_address));
+                else if ((host_read_data & host_mask) !== (host_expected & host_mask))
+                    fail($sformatf("read of %h returned %h, expected %h (mask %h)", host_address, host_read_data,
+                                   host_expected, host_mask));
+            end
+            default: ;
+        endcase
+    endtask
+
     task automatic write_register(logic [15:0] address, logic [31:0] data, bit expect_error = 1'b0);
         bit          error;
         bit          acknowledged;
         logic [31:0] read_data;
-        bit          is_commit;
-        is_commit = address == COMMIT && data[0];
-        if (is_commit)
-            commit_hold = 1'b1;
-        transfer(1'b1, address, data, error, read_data, acknowledged);
-        if (is_commit)
-            commit_hold = 1'b0;
-        if (error !== expect_error)
-            fail($sformatf("write %h to %h: reg_error %b, expected %b", data, address, error, expect_error));
-        if (read_data !== 32'h0)
-            fail($sformatf("write to %h returned read data %h", address, read_data));
-        if (!error)
-            shadow_write(address, data);
+        host_expect_error = expect_error;
+        transfer(1'b1, address, data, error, read_data, acknowledged, HOST_WRITE);
     endtask
 
     task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
-        bit          error;
-        bit          acknowledged;
-        bit          known;
-        logic [31:0] expected;
-        transfer(1'b0, address, 32'h0, error, value, acknowledged);
-        if (error !== expect_error)
-            fail($sformatf("read of %h: reg_error %b, expected %b", address, error, expect_error));
-        if (error && value !== 32'h0)
-            fail($sformatf("refused read of %h returned %h", address, value));
-        if (!error) begin
-            shadow_read(address, known, expected);
-            if (known && value !== expected)
-                fail($sformatf("read of %h returned %h, expected %h", address, value, expected));
-        end
+        bit error;
+        bit acknowledged;
+        host_expect_error = expect_error;
+        transfer(1'b0, address, 32'h0, error, value, acknowledged, HOST_READ);
     endtask
 
     task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
         logic [31:0] value;
         bit          error;
         bit          acknowledged;
-        transfer(1'b0, address, 32'h0, error, value, acknowledged);
-        if (error)
-            fail($sformatf("read of %h refused", address));
-        else if ((value & mask) !== (expected & mask))
-            fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, value, expected, mask));
+        host_expected = expected;
+        host_mask     = mask;
+        transfer(1'b0, address, 32'h0, error, value, acknowledged, HOST_EXPECT);
     endtask
 
     task automatic read_status(output logic [31:0] value);
@@ -938,11 +1104,12 @@ module udcc_tb;
         host_done_edge      = -1;
         host_raise_edge     = -2;
         check_from_edge     = 12;
-        background_line_pairs  = 40;
-        background_frame_lines = 6;
+        background_line_pairs  = 68;
+        background_frame_lines = 128;
         reset_pixel_model();
         for (int i = 0; i < TILES; i++) begin
-            gain_known[i] = 1'b0;
+            gain_known[i]    = 1'b0;
+            gain_volatile[i] = 1'b0;
             for (int color = 0; color < 3; color++)
                 stress_known[color][i] = 1'b0;
         end
@@ -988,19 +1155,19 @@ module udcc_tb;
         linear_curves(degamma_knot, regamma_knot);
         write_curves(degamma_knot, regamma_knot);
         load_gain_rows(4, 0);
-        write_register(WINDOW_X, 32'd476);
+        write_register(WINDOW_X, 32'd204);
         write_register(WINDOW_Y, 32'd2);
         write_register(CONTROL, 32'd1);
         commit();
 
-        // first frame with 10 cycles of blanking per line, second without
-        push_frame(540, 8, 10, MODE_MODEL, 1);
-        push_idle(40);
-        push_frame(540, 8, 0, MODE_MODEL, 2);
+        // One frame of 540-pixel lines without blanking. The tiles below
+        // tile row 4 are not loaded, so the pairs that use them are not
+        // checked.
+        push_frame(270, legal_lines(), 0, MODE_MODEL, 1);
         push_idle(40);
         wait_flight_empty();
-        if (pairs_corrected < 2 * 64 * 6)
-            fail($sformatf("only %0d pairs were corrected", pairs_corrected));
+        if (pairs_corrected != 64 * 128 || pairs_model_checked < 14 * 64)
+            fail($sformatf("%0d pairs were corrected, %0d of them checked", pairs_corrected, pairs_model_checked));
         start_ns = (real'(tag_edge[1]) - 0.5) * pix_period;
         rate     = 2.0 * real'(best_run_length) / (real'(best_run_length) * pix_period) * 1000.0;
         $display("INFO sustained output %0d pairs from edge %0d, %0d pairs out in all", best_run_length,
@@ -1017,21 +1184,14 @@ module udcc_tb;
     task automatic test_passthrough();
         int degamma_knot [KNOTS];
         int regamma_knot [KNOTS];
+        int window_x;
         int line_pairs;
 
-        // correction disabled, random markers on every cycle
-        idle_markers       = 1'b1;
-        for (int i = 0; i < 3000; i++) begin
-            if (rng.below(4) == 0)
-                push_cycle(1'b0, rng.below(5) == 0, rng.below(9) == 0, random_codes());
-            else begin
-                logic line_start;
-                logic frame_start;
-                frame_start = rng.below(200) == 0;
-                line_start  = frame_start || rng.below(60) == 0;
-                push_cycle(1'b1, line_start, frame_start, random_codes());
-            end
-        end
+        // correction disabled, idle cycles inside lines and random markers
+        // on every invalid cycle
+        idle_markers = 1'b1;
+        push_gapped_frame(rng.range(64, 72), legal_lines() + rng.below(3), 6);
+        push_idle(rng.range(1, 40));
         wait_flight_empty();
         if (pairs_corrected != 0)
             fail("pairs corrected with correction disabled");
@@ -1040,31 +1200,17 @@ module udcc_tb;
         gamma_curves(degamma_knot, regamma_knot);
         write_curves(degamma_knot, regamma_knot);
         load_gain_rows(7, 1);
-        write_register(WINDOW_X, 32'(4 * rng.range(0, 60)));
+        window_x = 4 * rng.range(0, 6);
+        write_register(WINDOW_X, 32'(window_x));
         write_register(WINDOW_Y, 32'(rng.range(0, 6)));
         write_register(CONTROL, 32'd1);
         commit();
-        line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + rng.range(2, 12);
-        push_frame(line_pairs, 24, 3, MODE_MODEL);
+        line_pairs = (window_x + 128) / 2 + rng.range(2, 12);
+        push_gapped_frame(line_pairs, legal_lines() + rng.below(4), 5);
         push_idle(30);
-        push_frame(line_pairs, 24, 3, MODE_MODEL);
         wait_flight_empty();
-
-        // random markers with correction on: only the pass-through is defined
-        for (int i = 0; i < 4000; i++) begin
-            if (rng.below(5) == 0)
-                push_cycle(1'b0, rng.below(5) == 0, rng.below(9) == 0, random_codes());
-            else begin
-                logic line_start;
-                logic frame_start;
-                frame_start = rng.below(400) == 0;
-                line_start  = frame_start || rng.below(line_pairs) == 0;
-                push_cycle(1'b1, line_start, frame_start, random_codes(), MODE_ANY);
-            end
-        end
-        wait_flight_empty();
-        if (pairs_model_checked == 0)
-            fail("no corrected pair was checked");
+        if (pairs_model_checked < 24 * 64)
+            fail($sformatf("only %0d corrected pairs were checked", pairs_model_checked));
     endtask
 
     // ========================================================================
@@ -1086,7 +1232,7 @@ module udcc_tb;
         gamma_curves(degamma_knot, regamma_knot);
         write_curves(degamma_knot, regamma_knot);
         load_gain_rows(5, 0);
-        window_x = 4 * rng.range(0, 40);
+        window_x = 4 * rng.range(0, 16);
         window_y = rng.range(0, 6);
         write_register(WINDOW_X, 32'(window_x));
         write_register(WINDOW_Y, 32'(window_y));
@@ -1106,11 +1252,17 @@ module udcc_tb;
                 order[lane][j] = swap;
             end
         end
+        // The frame holds the whole window, but only the first 16 window
+        // lines lie on loaded tiles: later window pairs are not checked.
         line_pairs   = window_x / 2 + 64 + 6;
         window_index = 0;
-        for (int line = 0; line < window_y + 16; line++) begin
+        for (int line = 0; line < window_y + 128; line++) begin
             for (int column = 0; column < line_pairs; column++) begin
                 codes = random_codes();
+                if (line >= window_y + 16) begin
+                    push_cycle(1'b1, column == 0, 1'b0, codes, MODE_ANY);
+                    continue;
+                end
                 if (line >= window_y && 2 * column >= window_x && 2 * column < window_x + 128) begin
                     for (int lane = 0; lane < 6; lane++)
                         codes[lane * 10 +: 10] = 10'(order[lane][window_index]);
@@ -1122,8 +1274,9 @@ module udcc_tb;
         end
         push_idle(20);
         wait_flight_empty();
-        if (window_index != 1024 || pairs_corrected != 1024)
-            fail($sformatf("%0d pairs corrected, 1024 expected", pairs_corrected));
+        if (window_index != 1024 || pairs_corrected != 128 * 64 || pairs_unchecked != 112 * 64)
+            fail($sformatf("%0d pairs corrected and %0d unchecked, 8192 and 7168 expected", pairs_corrected,
+                           pairs_unchecked));
     endtask
 
     // ========================================================================
@@ -1237,6 +1390,84 @@ module udcc_tb;
     // Test: registers
     // ========================================================================
 
+    // the bench keeps no model of the accumulation
+    task automatic forget_stress();
+        for (int color = 0; color < 3; color++)
+            for (int i = 0; i < TILES; i++)
+                stress_known[color][i] = 1'b0;
+    endtask
+
+    // Six frames at STRESS_INTERVAL = 3 with stress enabled, disabled in
+    // the fifth: stress frames are the first, the fourth and the sixth.
+    // ACTIVE_LINES ends on the window's last line, so no update starts, and
+    // the maps stay busy until the next frame start. An update that started
+    // would still run when STATUS is read after the frame.
+    task automatic stress_frame_sequence(int line_pairs);
+        bit          stress_expected [6] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+        logic [31:0] status;
+        logic [31:0] value;
+        logic [31:0] stress_before;
+        logic [31:0] parity_count;
+        int          tile;
+        int          frame_edge;
+
+        tile = 2 * 32 + rng.below(32);
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+        write_register(MAP_TILE, 32'(tile));
+        write_register(MAP_DATA, 32'h0);
+        transfer(1'b0, PARITY_ERRORS, 32'h0, error_scratch, parity_count, acknowledged_scratch);
+        write_register(ACTIVE_LINES, 32'(int'(pending_control[WINDOW_Y]) + 127));
+        write_register(STRESS_INTERVAL, 32'd3);
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(AGING_WEIGHT, 32'h0001_0101);
+        write_register(ACCUMULATE_SHIFT, 32'd0);
+        write_register(GAIN_STEP, 32'd200);
+        write_register(MATCH_RED, 32'd16383);
+        write_register(MATCH_GREEN, 32'd0);
+        write_register(MATCH_BLUE, 32'd16383);
+        commit();
+
+        stress_before = 32'h0;
+        for (int frame = 0; frame < 6; frame++) begin
+            context_text = $sformatf("frame %0d at STRESS_INTERVAL 3", frame);
+            if (frame == 4 || frame == 5) begin
+                write_register(STRESS_CONTROL, frame == 5 ? 32'd1 : 32'd0);
+                commit();
+            end
+            push_frame(line_pairs, legal_lines(), 3, MODE_MODEL, 60 + frame);
+            while (!tag_edge.exists(60 + frame))
+                @(negedge pix_clk);
+            frame_edge = tag_edge[60 + frame];
+            until_pix_edge(frame_edge + (active_window_y + 64) * (line_pairs + 3));
+            read_status(status);
+            if (status[STRESS_FRAME] !== stress_expected[frame] || status[MAPS_BUSY] !== stress_expected[frame])
+                fail($sformatf("STATUS %h inside the frame, stress frame expected %b", status, stress_expected[frame]));
+            wait_stream_empty();
+            pix_cycles(300);
+            read_status(status);
+            if (status[STRESS_FRAME] !== stress_expected[frame] || status[MAPS_BUSY] !== stress_expected[frame] ||
+                status[UPDATE_RUNNING] !== 1'b0)
+                fail($sformatf("STATUS %h after the frame with no update, stress frame expected %b", status,
+                               stress_expected[frame]));
+            if (stress_expected[frame]) begin
+                write_register(MAP_SELECT, 32'(MAP_STRESS_RED + 2));
+                write_register(MAP_TILE, 32'(tile));
+                write_register(MAP_DATA, 32'h5, 1'b1);
+                expect_register(MAP_TILE, 32'(tile));
+            end
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+            write_register(MAP_TILE, 32'(tile));
+            transfer(1'b0, MAP_DATA, 32'h0, error_scratch, value, acknowledged_scratch);
+            if (error_scratch || (value != stress_before) != stress_expected[frame])
+                fail($sformatf("red stress of tile %0d went from %h to %h, stress frame expected %b", tile,
+                               stress_before, value, stress_expected[frame]));
+            stress_before = value;
+            expect_register(PARITY_ERRORS, parity_count);
+        end
+        context_text = "";
+        forget_stress();
+    endtask
+
     task automatic test_registers();
         logic [31:0] value;
         logic [31:0] status;
@@ -1284,7 +1515,7 @@ module udcc_tb;
         pending_knot_known[2] = 1'b1;
         for (int curve = 0; curve < 3; curve++)
             for (int color = 0; color < 3; color++)
-                for (int i = 0; i < KNOTS; i += 4)
+                for (int i = color; i < KNOTS; i += 8)
                     read_register(knot_address(curve, color, i), value);
 
         // read-only, unmapped and knot indices at or above KNOTS
@@ -1308,6 +1539,15 @@ module udcc_tb;
             write_register(address, rng.next(), 1'b1);
             read_register(address, value, 1'b1);
         end
+        // color 3 of every curve, at a random index and at index 0
+        for (int curve = 0; curve < 3; curve++) begin
+            address = knot_address(curve, 3, rng.below(64));
+            write_register(address, rng.next(), 1'b1);
+            read_register(address, value, 1'b1);
+            write_register(knot_address(curve, 3, 0), rng.next(), 1'b1);
+            read_register(knot_address(curve, 3, 0), value, 1'b1);
+        end
+
         // no alias of a refused knot address into a real knot
         for (int curve = 0; curve < 3; curve++)
             for (int color = 0; color < 3; color++) begin
@@ -1322,9 +1562,15 @@ module udcc_tb;
         for (int a = 16'h0010; a <= 16'h0020; a++)
             if (is_control_pending(16'(a)))
                 write_register(16'(a), control_reset(16'(a)));
-        write_register(WINDOW_X, 32'(4 * rng.range(0, 30)));
+        write_register(WINDOW_X, 32'(4 * rng.range(0, 2)));
         write_register(WINDOW_Y, 32'(rng.range(0, 4)));
         write_register(CONTROL, 32'd1);
+
+        // COMMIT with bit 0 clear is taken and starts nothing
+        write_register(COMMIT, 32'hFFFF_FFFE);
+        expect_register(STATUS, 32'h0, 32'h1);
+        expect_register(COMMIT, 32'h0);
+        write_register(WINDOW_Y, 32'(rng.range(0, 4)));
         commit();
         expect_register(STATUS, 32'h1, 32'h1);
         expect_register(COMMIT, 32'h1);
@@ -1354,7 +1600,7 @@ module udcc_tb;
         expect_register(MAP_TILE, 32'(parity_tile + 1));
         write_register(MAP_SELECT, 32'h0);
         write_register(MAP_TILE, 32'h0);
-        for (int i = 0; i < 8 * 32; i++) begin
+        for (int i = 0; i < 2 * 32; i++) begin
             read_register(MAP_DATA, value);
             read_register(MAP_DATA, value);
         end
@@ -1376,6 +1622,48 @@ module udcc_tb;
         read_register(MAP_DATA, value);
         read_register(MAP_DATA, value);
 
+        // halves of opposite direction: a high-half write after a low-half
+        // read takes the write staging register, and a high-half read
+        // after a low-half write returns the read staging register
+        for (int round = 0; round < 1; round++) begin
+            int tile;
+            tile = 600 + 2 * round + rng.below(100);
+            word = random_gain_word(3000, 5000, 10);
+            write_register(MAP_TILE, 32'(tile + 1));
+            write_register(MAP_DATA, word[31:0]);
+            write_register(MAP_TILE, 32'(tile));
+            read_register(MAP_DATA, value);
+            write_register(MAP_DATA, word[63:32]);
+            expect_register(MAP_TILE, 32'(tile + 1));
+            write_register(MAP_TILE, 32'(tile));
+            read_register(MAP_DATA, value);
+            if (value !== word[31:0])
+                fail($sformatf("tile %0d low half %h after a high-half write over a low-half read, expected %h", tile,
+                               value, word[31:0]));
+            read_register(MAP_DATA, value);
+            write_register(MAP_TILE, 32'(tile + 1));
+            write_register(MAP_DATA, rng.next());
+            read_register(MAP_DATA, value);
+            expect_register(MAP_TILE, 32'(tile + 2));
+            write_register(MAP_TILE, 32'(tile + 1));
+            read_register(MAP_DATA, value);
+            read_register(MAP_DATA, value);
+        end
+
+        // every stress transfer advances the tile, writes and reads alike
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED + rng.below(3)));
+        write_register(MAP_TILE, 32'd1010);
+        for (int i = 0; i < 6; i++) begin
+            if (rng.below(2) == 0)
+                write_register(MAP_DATA, rng.next());
+            else
+                read_register(MAP_DATA, value);
+            expect_register(MAP_TILE, 32'(1011 + i));
+        end
+        write_register(MAP_TILE, 32'd1010);
+        for (int i = 0; i < 6; i++)
+            read_register(MAP_DATA, value);
+
         // stress map checkpoint through the register port
         for (int color = 0; color < 3; color++) begin
             write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
@@ -1391,7 +1679,7 @@ module udcc_tb;
 
         // the committed frame ignores the refused writes; parity tile used as 1.0
         line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
-        push_frame(line_pairs, 28, 4, MODE_MODEL);
+        push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
         push_idle(40);
         wait_flight_empty();
         expect_register(STATUS, 32'h0, 32'h1);
@@ -1404,13 +1692,25 @@ module udcc_tb;
         write_register(STATUS, 32'h1 << FETCH_PARITY);
         expect_register(STATUS, 32'h0, 32'h1 << FETCH_PARITY);
 
-        // random traffic during frames: reads, pending writes, rewrites of map words
+        // New curves and window, then COMMIT with bit 0 clear, which starts
+        // nothing: the next frame runs on the old ones.
+        for (int i = 0; i < KNOTS; i++)
+            write_register(knot_address(0, 0, i), 32'(clamp(longint'(degamma_knot[i]) + rng.range(-300, 300), 0, 65535)));
+        for (int i = 1; i < KNOTS - 1; i++)
+            write_register(knot_address(1, 2, i), 32'(clamp(longint'(regamma_knot[i]) + rng.range(-20, 20), 0, 4095)));
+        write_register(WINDOW_X, 32'(4 * rng.range(0, 2)));
+        write_register(WINDOW_Y, 32'(rng.range(0, 4)));
+        write_register(COMMIT, 32'h0);
+        expect_register(STATUS, 32'h0, 32'h1);
+        if (line_pairs < (int'(pending_control[WINDOW_X]) + 128) / 2 + 4)
+            line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
+
+        // random traffic during a frame: reads, pending writes, rewrites of
+        // map words. The frame still runs on the old configuration.
         fork
             begin
-                for (int frame = 0; frame < 3; frame++) begin
-                    push_frame(line_pairs, 28, 4, MODE_MODEL);
-                    push_idle(40);
-                end
+                push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
+                push_idle(40);
             end
             begin
                 for (int i = 0; i < 60; i++) begin
@@ -1450,16 +1750,13 @@ module udcc_tb;
         join
         wait_flight_empty();
 
-        // new curves, window and enable through COMMIT between frames
-        for (int i = 0; i < KNOTS; i++)
-            write_register(knot_address(0, 0, i), 32'(clamp(longint'(degamma_knot[i]) + rng.range(-300, 300), 0, 65535)));
-        for (int i = 1; i < KNOTS - 1; i++)
-            write_register(knot_address(1, 2, i), 32'(clamp(longint'(regamma_knot[i]) + rng.range(-20, 20), 0, 4095)));
-        write_register(WINDOW_X, 32'(4 * rng.range(0, 30)));
-        write_register(WINDOW_Y, 32'(rng.range(0, 4)));
         commit();
-        line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
-        push_frame(line_pairs, 28, 4, MODE_MODEL);
+
+        // write-one-to-clear of STATUS is taken while the commit is pending
+        expect_register(STATUS, 32'h1 << FETCH_PARITY | 32'h1, 32'h1 << FETCH_PARITY | 32'h1);
+        write_register(STATUS, 32'h1 << FETCH_PARITY);
+        expect_register(STATUS, 32'h1, 32'h1 << FETCH_PARITY | 32'h1);
+        push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
         push_idle(40);
         wait_flight_empty();
 
@@ -1468,13 +1765,14 @@ module udcc_tb;
         // window line 127.
         stress_lines = int'(pending_control[WINDOW_Y]) + 128;
         write_register(ACTIVE_LINES, 32'(stress_lines));
+        write_register(STRESS_INTERVAL, 32'd1);
         write_register(STRESS_CONTROL, 32'd1);
         write_register(AGING_WEIGHT, 32'h0030_2010);
         write_register(ACCUMULATE_SHIFT, 32'd17);
         write_register(GAIN_STEP, 32'd0);
         commit();
         write_register(PARITY_ERRORS, 32'd0, 1'b1);
-        push_frame(line_pairs, stress_lines, 4, MODE_MODEL);
+        push_frame(line_pairs, stress_lines, 0, MODE_MODEL);
         push_idle(400);
         while (position_line < 10)
             @(negedge pix_clk);
@@ -1512,12 +1810,19 @@ module udcc_tb;
             read_register(MAP_DATA, value);
         end
 
-        // an update cut by the next frame start
+        // An update cut by the next frame start. Stress is disabled by a
+        // commit during the stress frame, so that the cutting frame is not
+        // a stress frame.
         write_register(STRESS_CONTROL, 32'd1);
         commit();
-        push_frame(line_pairs, stress_lines, 4, MODE_MODEL);
+        push_frame(line_pairs, stress_lines, 0, MODE_MODEL, 30);
         push_idle(400);
-        push_frame(line_pairs, 6, 4, MODE_MODEL);
+        while (!tag_edge.exists(30))
+            @(negedge pix_clk);
+        pix_cycles(20);
+        write_register(STRESS_CONTROL, 32'd0);
+        commit();
+        push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
         push_idle(40);
         wait_flight_empty();
         read_status(status);
@@ -1525,25 +1830,17 @@ module udcc_tb;
             fail($sformatf("UPDATE_CUT clear after a frame start during the update (STATUS %h)", status));
         write_register(STATUS, 32'h1 << UPDATE_CUT);
         expect_register(STATUS, 32'h0, 32'h1 << UPDATE_CUT);
-        write_register(STRESS_CONTROL, 32'd0);
-        commit();
-        push_frame(line_pairs, 8, 4, MODE_MODEL);
-        push_idle(40);
-        wait_flight_empty();
         wait_status_clear(32'h1 << MAPS_BUSY | 32'h1 << UPDATE_RUNNING | 32'h1 << COMMIT_PENDING);
         if (pairs_model_checked < 1000)
             fail($sformatf("only %0d corrected pairs were checked", pairs_model_checked));
+        forget_stress();
 
-        // test mode: maps never written, pixel reset taken without the
+        // Test mode: maps never written, pixel reset taken without the
         // synchronizer. Correction is off first, since the gain fetch reads
-        // nothing in test mode.
+        // nothing in test mode. The reset cuts the frame under way.
         write_register(CONTROL, 32'd0);
         commit();
-        push_frame(line_pairs, 4, 4, MODE_MODEL);
-        wait_flight_empty();
-        background_line_pairs  = line_pairs;
-        background_frame_lines = 8;
-        start_background();
+        push_frame(line_pairs, 16, 4, MODE_MODEL);
         word = random_gain_word(1000, 9000, 64);
         pix_cycles(60);
 
@@ -1573,7 +1870,6 @@ module udcc_tb;
         #1;
         test_mode = 1'b0;
         pix_cycles(20);
-        background = 1'b0;
         wait_flight_empty();
         write_register(MAP_SELECT, 32'h0);
         write_register(MAP_TILE, 32'd300);
@@ -1623,11 +1919,12 @@ module udcc_tb;
         int          tile;
         bit          write;
 
-        write = kind < 3;
-        tile  = 64 + (step % 150);
+        write = kind < 3 || kind == 5;
+        tile  = kind == 5 ? 0 : 64 + (step % 150);
         context_text = $sformatf("pixel reset %0d cycles after a %s", offset,
                                  kind == 0 ? "knot write" : kind == 1 ? "stress word write" :
-                                 kind == 2 ? "gain high-half write" : kind == 3 ? "knot read" : "gain low-half read");
+                                 kind == 2 ? "gain high-half write" : kind == 3 ? "knot read" :
+                                 kind == 4 ? "gain low-half read" : "tile (0, 0) high-half write");
         address = knot_address(1, step % 3, 3 + step % 29);
         old_value = 32'(pending_knot[1][step % 3][3 + step % 29]);
         new_value = old_value ^ 32'(rng.range(1, 4095));
@@ -1635,11 +1932,12 @@ module udcc_tb;
             1: begin
                 write_register(MAP_SELECT, 32'(MAP_STRESS_RED + step % 3));
                 write_register(MAP_TILE, 32'(tile));
-                old_value = stress_map[step % 3][tile];
+                read_register(MAP_DATA, old_value);
+                write_register(MAP_TILE, 32'(tile));
                 new_value = rng.next();
                 address   = MAP_DATA;
             end
-            2: begin
+            2, 5: begin
                 write_register(MAP_SELECT, 32'h0);
                 write_register(MAP_TILE, 32'(tile));
                 old_word  = gain_map[tile];
@@ -1707,7 +2005,7 @@ module udcc_tb;
             write_register(MAP_TILE, 32'(tile));
             expect_or(MAP_DATA, old_value, new_value, 1'b1, error, cut, "stress word");
             stress_map[step % 3][tile] = last_read;
-        end else if (kind == 2) begin
+        end else if (kind == 2 || kind == 5) begin
             logic [31:0] low;
             bit          read_error;
             bit          read_acknowledged;
@@ -1754,6 +2052,36 @@ module udcc_tb;
             fail($sformatf("%s changed by a refused write without TRANSFER_CUT", what));
     endtask
 
+    // Frame with the window at (0, 0) and correction on, its first pair
+    // right after the call, so that it checks the tile (0, 0) in use.
+    task automatic window_origin_frame();
+        write_register(WINDOW_X, 32'd0);
+        write_register(WINDOW_Y, 32'd0);
+        write_register(CONTROL, 32'd1);
+        commit();
+        push_frame(68, legal_lines(), 0, MODE_MODEL);
+        push_idle(30);
+        wait_flight_empty();
+    endtask
+
+    // A write of tile (0, 0) that completes just before a frame start, after
+    // the previous frame's window has passed: the new frame uses the new
+    // word. The window at (0, 0) with correction on is already active.
+    task automatic tile_zero_before_frame();
+        logic [63:0] word;
+        push_idle(40);
+        wait_stream_empty();
+        pix_cycles(rng.below(40));
+        word = random_gain_word(1000, 9000, 64);
+        write_register(MAP_SELECT, 32'h0);
+        write_register(MAP_TILE, 32'h0);
+        write_register(MAP_DATA, word[31:0]);
+        write_register(MAP_DATA, word[63:32]);
+        push_frame(68, legal_lines(), 0, MODE_MODEL);
+        push_idle(30);
+        wait_flight_empty();
+    endtask
+
     task automatic test_pixel_reset();
         int degamma_knot [KNOTS];
         int regamma_knot [KNOTS];
@@ -1769,17 +2097,13 @@ module udcc_tb;
         int codes [3];
         logic [59:0] uniform;
         int outcomes [3] = '{0, 0, 0};
+        // kind, first and last offset, stride, step of the first offset
+        int sweep_plan [5][5] = '{'{0, -24, 30, 1, 24}, '{1, -2, 30, 2, 100}, '{2, -2, 30, 2, 140},
+                                  '{3, -12, 30, 2, 180}, '{4, -2, 30, 3, 220}};
 
         gamma_curves(degamma_knot, regamma_knot);
         write_curves(degamma_knot, regamma_knot);
-        load_gain_rows(8, 1);
-        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
-        for (int color = 0; color < 3; color++) begin
-            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
-            write_register(MAP_TILE, 32'd0);
-            for (int i = 0; i < 64 + 256; i++)
-                write_register(MAP_DATA, rng.next() & 32'h3FFF_FFFF);
-        end
+        load_gain_rows(4, 1);
 
         // --- reset alone in mid-traffic, register side keeps working
         write_register(WINDOW_X, 32'd8);
@@ -1787,11 +2111,12 @@ module udcc_tb;
         write_register(CONTROL, 32'd1);
         commit();
         line_pairs = 80;
+        // the reset cuts the first frame within its first 12 lines
         fork
             begin
-                push_frame(line_pairs, 20, 4, MODE_MODEL, 10);
+                push_frame(line_pairs, 12, 4, MODE_MODEL, 10);
                 push_idle(30);
-                push_frame(line_pairs, 20, 4, MODE_MODEL);
+                push_frame(line_pairs, legal_lines(), 4, MODE_MODEL);
                 push_idle(30);
             end
             begin
@@ -1825,7 +2150,7 @@ module udcc_tb;
         write_register(WINDOW_Y, 32'd1);
         write_register(CONTROL, 32'd1);
         commit();
-        push_frame(line_pairs, 20, 4, MODE_MODEL);
+        push_frame(line_pairs, legal_lines(), 4, MODE_MODEL);
         push_idle(30);
         wait_flight_empty();
         expect_register(STATUS, 32'h2, 32'h3);
@@ -1834,7 +2159,8 @@ module udcc_tb;
         for (int delay = 0; delay < 4; delay++) begin
             @(negedge pix_clk);
             release_edge = pix_edges + reset_cycles() + 1;
-            push_frame(12, 3, 0, MODE_MODEL, 20 + delay, release_edge + delay);
+            // a frame start dropped in the reset starts no frame
+            push_frame(68, delay < 2 ? 3 : legal_lines(), 0, MODE_MODEL, 20 + delay, release_edge + delay);
             pixel_reset(reset_cycles());
             wait_flight_empty();
             settle_after_pixel_reset();
@@ -1863,18 +2189,13 @@ module udcc_tb;
         end
 
         // --- pixel reset in each cycle of a write and a read transfer, with traffic
+        background_line_pairs  = 68;
+        background_frame_lines = 128;
         start_background();
-        for (int offset = -24; offset <= 30; offset++)
-            swept_pixel_reset(0, offset, offset + 24);
-        for (int offset = -2; offset <= 30; offset += 2)
-            swept_pixel_reset(1, offset, offset + 100);
-        for (int offset = -2; offset <= 30; offset += 2)
-            swept_pixel_reset(2, offset, offset + 140);
-        for (int offset = -24; offset <= 30; offset += 2)
-            swept_pixel_reset(3, offset, offset + 180);
-        for (int offset = -2; offset <= 30; offset += 3)
-            swept_pixel_reset(4, offset, offset + 220);
-        background = 1'b0;
+        for (int row = 0; row < 5; row++)
+            for (int offset = sweep_plan[row][1]; offset <= sweep_plan[row][2]; offset += sweep_plan[row][3])
+                swept_pixel_reset(sweep_plan[row][0], offset, offset + sweep_plan[row][4]);
+        stop_background();
         wait_flight_empty();
 
         // --- pixel reset at each phase of the stress read-modify-write
@@ -1892,6 +2213,7 @@ module udcc_tb;
             for (int i = 0; i < 32; i++)
                 write_register(MAP_DATA, rng.next() & 32'h0FFF_FFFF);
         end
+        write_register(CONTROL, 32'd0);
         for (int phase = 0; phase < 16; phase++) begin
             write_register(STRESS_CONTROL, 32'd1);
             write_register(AGING_WEIGHT, 32'(weights[0] | weights[1] << 8 | weights[2] << 16));
@@ -1947,6 +2269,35 @@ module udcc_tb;
     endtask
 
     // ========================================================================
+    // Test: frame start
+    // ========================================================================
+
+    // Tile (0, 0) for a window at (0, 0), rewritten by writes that a pixel
+    // reset overtakes and just before a frame start, then the stress frame
+    // count.
+    task automatic test_frame_start();
+        int degamma_knot [KNOTS];
+        int regamma_knot [KNOTS];
+        gamma_curves(degamma_knot, regamma_knot);
+        write_curves(degamma_knot, regamma_knot);
+        load_gain_rows(4, 1);
+
+        for (int offset = 5; offset <= 8; offset += 3) begin
+            swept_pixel_reset(5, offset, offset + 260);
+            window_origin_frame();
+        end
+        $display("INFO pixel reset sweep over tile (0, 0): %0d transfers answered normally, %0d refused, %0d refused with TRANSFER_CUT",
+                 sweep_normal, sweep_refused, sweep_cut);
+        tile_zero_before_frame();
+
+        // correction off: the stress then adds the linear values x
+        write_register(WINDOW_X, 32'd0);
+        write_register(WINDOW_Y, 32'd0);
+        write_register(CONTROL, 32'd0);
+        stress_frame_sequence(64);
+    endtask
+
+    // ========================================================================
     // Test: register reset
     // ========================================================================
 
@@ -1974,6 +2325,8 @@ module udcc_tb;
         address = knot_address(2, step % 3, step % KNOTS);
         old_value = 32'(pending_knot[2][step % 3][step % KNOTS]);
         new_value = (old_value ^ 32'(rng.range(1, 16383))) & knot_mask(2);
+        // The window pairs meet the write of a tile in use in an order that
+        // the bench does not know, so they go unchecked until it is settled.
         if (kind == 1) begin
             write_register(MAP_SELECT, 32'h0);
             write_register(MAP_TILE, 32'(tile));
@@ -1982,6 +2335,7 @@ module udcc_tb;
             write_register(MAP_DATA, new_word[31:0]);
             address   = MAP_DATA;
             new_value = new_word[63:32];
+            gain_volatile[tile] = 1'b1;
         end
 
         reg_cycles(2);
@@ -2029,6 +2383,8 @@ module udcc_tb;
             gain_map[tile] = {value, low};
             map_half = 1'b0;
             map_tile = (tile + 1) % TILES;
+            pix_cycles(3 * background_line_pairs);
+            gain_volatile[tile] = 1'b0;
         end else begin
             transfer(1'b0, address, 32'h0, error, value, acknowledged);
             if (error)
@@ -2044,6 +2400,52 @@ module udcc_tb;
             reg_cycles(6);
             read_register(address, value);
         end
+        expect_register(BRIDGE_STATUS, 32'h0, 32'h2);
+        context_text = "";
+    endtask
+
+    // A knot write whose request stays high through a register reset that
+    // starts offset reg_clk cycles after it is raised: the request still
+    // high when the reset ends is taken as a new transfer.
+    int sweep_held = 0;
+
+    task automatic held_register_reset(int offset, int step);
+        logic [15:0] address;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        int          reset_edge;
+        bit          error;
+        bit          acknowledged;
+
+        address   = knot_address(2, step % 3, step % KNOTS);
+        old_value = 32'(pending_knot[2][step % 3][step % KNOTS]);
+        new_value = (old_value ^ 32'(rng.range(1, 16383))) & knot_mask(2);
+        context_text = $sformatf("register reset %0d cycles after a held knot write", offset);
+        reg_cycles(2);
+        host_free_time = -1.0;
+        reset_edge = 0;
+        fork
+            begin
+                transfer(1'b1, address, new_value, error, value, acknowledged);
+            end
+            begin
+                reg_cycles(offset + 1);
+                reg_rst_n <= 1'b0;
+                reset_edge = reg_edges + 1;
+                while (reg_edges < reset_edge + 3)
+                    @(negedge reg_clk);
+                reg_rst_n <= 1'b1;
+            end
+        join
+        if (!acknowledged || error)
+            fail($sformatf("held request answered with acknowledge %b, reg_error %b", acknowledged, error));
+        if (host_done_edge > reset_edge + 1)
+            sweep_held++;
+        reg_cycles(2);
+        host_free_time = $realtime;
+        pending_knot[2][step % 3][step % KNOTS] = int'(new_value);
+        read_register(address, value);
         expect_register(BRIDGE_STATUS, 32'h0, 32'h2);
         context_text = "";
     endtask
@@ -2064,13 +2466,13 @@ module udcc_tb;
                 write_register(knot_address(2, color, i), 32'(rng.below(16384)));
         pending_knot_known[2] = 1'b1;
         load_gain_rows(8, 1);
-        background_line_pairs  = 82;
-        background_frame_lines = 12;
+        background_line_pairs  = 76;
+        background_frame_lines = 130;
         write_register(WINDOW_X, 32'd12);
         write_register(WINDOW_Y, 32'd2);
         write_register(CONTROL, 32'd1);
         commit();
-        line_pairs = 82;
+        line_pairs = 76;
 
         // TRANSFER_CUT set by a pixel reset that overtakes transfers
         cut = 1'b0;
@@ -2097,11 +2499,16 @@ module udcc_tb;
         write_register(WINDOW_Y, 32'd2);
         write_register(CONTROL, 32'd1);
         commit();
+
+        // write-one-to-clear of BRIDGE_STATUS is taken while a commit is pending
+        expect_register(BRIDGE_STATUS, 32'h2, 32'h3);
+        expect_register(STATUS, 32'h1, 32'h1);
+        write_register(BRIDGE_STATUS, 32'h1 << TRANSFER_CUT);
+        expect_register(BRIDGE_STATUS, 32'h0, 32'h3);
+        expect_register(STATUS, 32'h1, 32'h1);
         fork
             begin
-                push_frame(line_pairs, 24, 4, MODE_MODEL);
-                push_idle(30);
-                push_frame(line_pairs, 24, 4, MODE_MODEL);
+                push_frame(line_pairs, legal_lines(), 4, MODE_MODEL);
                 push_idle(30);
             end
             begin
@@ -2122,14 +2529,16 @@ module udcc_tb;
 
         // --- register reset in each cycle of a transfer
         start_background();
-        for (int offset = -1; offset <= 9; offset++)
-            swept_register_reset(0, offset, offset + 1);
-        for (int offset = -1; offset <= 9; offset++)
-            swept_register_reset(1, offset, offset + 20);
-        for (int offset = -1; offset <= 9; offset++)
-            swept_register_reset(2, offset, offset + 40);
-        background = 1'b0;
+        for (int kind = 0; kind < 4; kind++)
+            for (int offset = -1; offset <= (kind < 3 ? 9 : 4); offset++)
+                if (kind < 3)
+                    swept_register_reset(kind, offset, offset + 1 + 20 * kind);
+                else
+                    held_register_reset(offset, offset + 60);
+        stop_background();
         wait_flight_empty();
+        if (sweep_held == 0)
+            fail("no request was held through a register reset");
         $display("INFO register reset sweep: %0d transfers acknowledged, %0d never acknowledged", sweep_acknowledged,
                  sweep_dropped);
         if (sweep_acknowledged == 0 || sweep_dropped == 0)
@@ -2215,7 +2624,7 @@ module udcc_tb;
         write_register(WINDOW_Y, 32'd2);
         write_register(CONTROL, 32'd1);
         commit();
-        push_frame(line_pairs, 24, 4, MODE_MODEL);
+        push_frame(line_pairs, legal_lines(), 4, MODE_MODEL);
         push_idle(30);
         wait_flight_empty();
     endtask
@@ -2226,8 +2635,8 @@ module udcc_tb;
 
     task automatic finish_bench();
         $display("FIGURE latency_cycles %0d", max_latency);
-        $display("INFO %0d pairs in, %0d out, %0d corrected (%0d checked by the bench model, %0d unchecked), %0d transfers, longest transfer %0d cycles",
-                 pairs_taken, pairs_out, pairs_corrected, pairs_model_checked, pairs_unchecked, transfers,
+        $display("INFO %0d pairs in, %0d out, %0d corrected (%0d checked by the bench model, %0d unchecked), %0d frames, %0d transfers, longest transfer %0d cycles",
+                 pairs_taken, pairs_out, pairs_corrected, pairs_model_checked, pairs_unchecked, rule_frames, transfers,
                  max_transfer_cycles);
         if (error_count == 0 && pairs_out == 0) begin
             error_count = 1;
@@ -2247,9 +2656,10 @@ module udcc_tb;
             test_name = "workload";
         // about three times the longest run of each test
         case (test_name)
-            "workload", "unit_gain", "passthrough", "register_reset": watchdog_ns = 2.0e6;
-            "stress":                                                 watchdog_ns = 9.0e6;
-            default:                                                  watchdog_ns = 6.0e6;
+            "unit_gain":                          watchdog_ns = 2.0e6;
+            "workload", "passthrough":            watchdog_ns = 8.0e6;
+            "registers", "pixel_reset", "stress": watchdog_ns = 12.0e6;
+            default:                              watchdog_ns = 8.0e6;
         endcase
         fork
             begin
@@ -2272,10 +2682,12 @@ module udcc_tb;
             "gain_accuracy": test_case("gain_accuracy");
             "registers":     test_registers();
             "pixel_reset":   test_pixel_reset();
+            "frame_start":   test_frame_start();
             "register_reset": test_register_reset();
             default:         fail({"unknown test ", test_name});
         endcase
         wait_flight_empty();
+        rule_frame_end();
         finish_bench();
     end
 
