@@ -1,0 +1,89 @@
+# ============================================================================
+# udcc.toml : sign-off configuration of the udcc block
+# ============================================================================
+
+include = "signoff/udcc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/udcc/1_synth.v"
+odb = "build/udcc/6_final.odb"
+gds = "build/udcc/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/udcc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/udcc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# SRAM
+# ----------------------------------------------------------------------------
+
+# The layout is made with a copy of the kit's LEF that gives every input a
+# gate area, so that antenna repair protects the nets into the macro.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/udcc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no sky130_fd_sc_hd cell drives over a placed net; the setup and hold tables of these pins do not depend on slew"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives both resets as data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_level_reg"]
+reason = "request level of the four-phase bridge handshake, register clock to pixel clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_responder.acknowledge_level_reg"]
+reason = "acknowledge level of the bridge handshake, pixel clock to register clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_reset_sync.stage2_reg"]
+modes = ["func"]
+reason = "pixel reset status, synchronized into the register clock so that the bridge answers with an error while the pixel logic is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_write_reg", "u_reg_bridge.held_address*", "u_reg_bridge.held_write_data*"]
+reason = "request fields held without reset from before the request level rises until it falls, copied only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_responder.response_error_reg", "u_reg_responder.response_read_data*"]
+reason = "response held from before the acknowledge level rises until the next request, taken only once the synchronized acknowledge is seen"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the plain flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low"
