@@ -39,7 +39,7 @@ SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
 .PHONY: all synth floorplan place-global place ci-flow early check-floorplan \
-        check-floorplan-fails picture kit clean FORCE
+        check-floorplan-fails picture kit clean FORCE test test-model test-bench early-global
 
 all: place
 
@@ -60,7 +60,7 @@ $(STAMP_DIR)/kit.hash: FORCE
 	$(call content_stamp,$(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_VIEWS)/lef/$(SRAM).lef,$(SRAM_LIB_EDIT) $(SRAM_LEF_EDIT))
 
 $(STAMP_DIR)/synth.hash: FORCE $(KIT_VIEWS)
-	$(call content_stamp,$(RTL_FILES) flow/udcc/synth.tcl $(FLOW_COMMON) $(KIT_VIEWS),$(RTL_FILES))
+	$(call content_stamp,$(RTL_FILES) flow/udcc/synth.tcl flow/udcc/mux4_map.v $(FLOW_COMMON) $(KIT_VIEWS),$(RTL_FILES))
 
 $(STAMP_DIR)/floorplan.hash: FORCE $(SYNTH_NETLIST)
 	$(call content_stamp,$(SYNTH_NETLIST) flow/udcc/floorplan.tcl flow/udcc/pins.tcl flow/udcc/power_grid.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
@@ -167,6 +167,26 @@ runs/udcc_place_timing.txt: $(PLACE_DB)
 	  echo "(from $(BUILD_DIR)/reports/4_place.endpoints.rpt, written by flow/common.tcl)"; echo; \
 	  grep -E '^(tns|wns|worst slack)' $(BUILD_DIR)/reports/4_place.timing.rpt; echo; \
 	  cat $(BUILD_DIR)/reports/4_place.endpoints.rpt; } > $@
+
+# ----------------------------------------------------------------------------
+# Tests (the README's test command and CI)
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff
+
+test: test-model test-bench ci-flow early-global check-floorplan-fails
+
+# Reference model, its accuracy bounds, and that the committed cases are its own
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/
+
+# Locked limits, design description, the twelve bench runs and mutants
+test-bench:
+	signoff run signoff/udcc.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+# Constraints and taps of the global placement in every mode and corner
+early-global: $(GLOBAL_DB)
+	signoff run signoff/udcc.toml --early $(GLOBAL_DB) --out $(SIGNOFF_OUT)/early
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design_name udcc
-set thread_count 8
+set thread_count 6
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -31,7 +31,7 @@ set abc_load_ff     5
 #   port and repair buffers +154,900
 # which gives a core of about 4,281 x 2,141 um.  The clock tree and hold
 # buffers will add a few tenths of a point on top.
-set cell_area_um2      1259100
+set cell_area_um2      1040000
 set utilization_target 0.448
 set die_margin         10.0
 
