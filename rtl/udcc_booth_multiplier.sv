@@ -26,21 +26,60 @@ module udcc_booth_multiplier #(
 
     localparam int DIGITS        = MULTIPLIER_WIDTH / 2 + 1;
     localparam int PRODUCT_WIDTH = MULTIPLICAND_WIDTH + (MULTIPLICAND_SIGNED ? 1 : 2);
-    localparam int ROWS          = DIGITS + 1 + ADDENDS;
 
-    // Each product row has its sign bit inverted, and the constant row takes
-    // the matching -2^(PRODUCT_WIDTH-1) of every row, so no row is
-    // sign-extended.
-    function automatic logic [WIDTH-1:0] row_constant();
+    // Sign handling: the first row carries {~s, s, s} above its magnitude,
+    // every later row the inverse of its sign. The constant that corrects them
+    // is spread over bit positions that the digit rows leave free, so that
+    // it needs a row of its own only where no such position exists.
+    function automatic int row_top(int digit);
+        return 2 * digit + PRODUCT_WIDTH - 1 + ((digit == 0) ? 2 : 0);
+    endfunction
+
+    function automatic bit occupied(int digit, int position);
+        return (position >= 2 * digit && position <= row_top(digit))
+            || (digit > 0 && position == 2 * digit - 2);
+    endfunction
+
+    function automatic logic [WIDTH-1:0] sign_constant();
         logic [WIDTH-1:0] accumulated;
         accumulated = CONSTANT;
         for (int digit = 0; digit < DIGITS; digit++) begin
-            if (PRODUCT_WIDTH - 1 + 2 * digit < WIDTH) begin
-                accumulated = accumulated - (WIDTH'(1) << (PRODUCT_WIDTH - 1 + 2 * digit));
+            if (row_top(digit) < WIDTH) begin
+                accumulated = accumulated - (WIDTH'(1) << row_top(digit));
             end
         end
         return accumulated;
     endfunction
+
+    // Entry DIGITS holds the bits that found no free position
+    typedef logic [DIGITS:0][WIDTH-1:0] spread_t;
+
+    function automatic spread_t spread_constant();
+        spread_t          spread;
+        logic [WIDTH-1:0] total;
+        bit               placed;
+        total  = sign_constant();
+        spread = '0;
+        for (int position = 0; position < WIDTH; position++) begin
+            if (total[position]) begin
+                placed = 1'b0;
+                for (int digit = 0; digit < DIGITS; digit++) begin
+                    if (!placed && !occupied(digit, position)) begin
+                        spread[digit][position] = 1'b1;
+                        placed                  = 1'b1;
+                    end
+                end
+                if (!placed) begin
+                    spread[DIGITS][position] = 1'b1;
+                end
+            end
+        end
+        return spread;
+    endfunction
+
+    localparam spread_t SPREAD        = spread_constant();
+    localparam int      CONSTANT_ROWS = (SPREAD[DIGITS] != '0) ? 1 : 0;
+    localparam int      ROWS          = DIGITS + CONSTANT_ROWS + ADDENDS;
 
     // verilator lint_off UNUSEDSIGNAL
     logic [MULTIPLIER_WIDTH+2:0]    bits;
@@ -80,19 +119,22 @@ module udcc_booth_multiplier #(
 
         // The previous digit's +1 sits two bits below this row
         if (digit == 0) begin : g_first
-            assign placed = {{(WIDTH+2){1'b0}}, ~product[PRODUCT_WIDTH-1], product[PRODUCT_WIDTH-2:0]};
+            assign placed = {{WIDTH{1'b0}}, ~product[PRODUCT_WIDTH-1], product[PRODUCT_WIDTH-1],
+                             product[PRODUCT_WIDTH-1], product[PRODUCT_WIDTH-2:0]};
         end else begin : g_next
             assign placed = ({{(WIDTH+2){1'b0}}, ~product[PRODUCT_WIDTH-1], product[PRODUCT_WIDTH-2:0]} << (2 * digit))
                           | ((WIDTH+PRODUCT_WIDTH+2)'(negative[digit-1]) << (2 * digit - 2));
         end
 
-        assign rows[digit] = placed[WIDTH-1:0];
+        assign rows[digit] = placed[WIDTH-1:0] | SPREAD[digit];
     end
 
-    assign rows[DIGITS] = row_constant();
+    if (CONSTANT_ROWS > 0) begin : g_constant
+        assign rows[DIGITS] = SPREAD[DIGITS];
+    end
 
     for (genvar index = 0; index < ADDENDS; index++) begin : g_addend
-        assign rows[DIGITS+1+index] = addends[index];
+        assign rows[DIGITS+CONSTANT_ROWS+index] = addends[index];
     end
 
     udcc_compressor_tree #(

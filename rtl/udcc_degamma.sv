@@ -17,7 +17,7 @@ module udcc_degamma #(
     localparam int FRACTION_BITS = 10 - SEGMENT_BITS;
     localparam int PAIRS         = (KNOTS - 1) / 2;
     localparam int WIDTH         = 16 + FRACTION_BITS;
-    localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(1) << (FRACTION_BITS - 1);
+    localparam logic [FRACTION_BITS-1:0] ROUNDING = 1 << (FRACTION_BITS - 1);
 
     logic [15:0] knot [KNOTS];
 
@@ -26,7 +26,7 @@ module udcc_degamma #(
     end
 
     // ------------------------------------------------------------------------
-    // R2: segment, fraction, knot and difference
+    // R2: segment, fraction and the segment's two knots
     // ------------------------------------------------------------------------
 
     logic [SEGMENT_BITS-1:0]  segment;
@@ -36,9 +36,8 @@ module udcc_degamma #(
     logic [15:0]              next_knot;
     logic [15:0]              lower_knot;
     logic [15:0]              upper_knot;
-    logic [16:0]              difference;
     logic [15:0]              lower_r2;
-    logic [16:0]              difference_r2;
+    logic [15:0]              upper_r2;
     logic [FRACTION_BITS-1:0] fraction_r2;
 
     // Knots 2p, 2p + 1 and 2p + 2 around the segment pair p are selected
@@ -62,36 +61,38 @@ module udcc_degamma #(
     assign lower_knot   = segment[0] ? odd_knot : even_knot;
     assign upper_knot   = segment[0] ? next_knot : odd_knot;
 
-    assign difference = {1'b0, upper_knot} - {1'b0, lower_knot};
-
     always_ff @(posedge clock_r2) begin
-        lower_r2      <= lower_knot;
-        difference_r2 <= difference;
-        fraction_r2   <= code[FRACTION_BITS-1:0];
+        lower_r2    <= lower_knot;
+        upper_r2    <= upper_knot;
+        fraction_r2 <= code[FRACTION_BITS-1:0];
     end
 
     // ------------------------------------------------------------------------
     // R3: difference x fraction + knot, in carry-save form
     // ------------------------------------------------------------------------
 
+    // The difference is formed here, behind the knot multiplexers of R2
+    logic [16:0]      difference;
     logic [WIDTH-1:0] product_sum;
     logic [WIDTH-1:0] product_carry;
     logic [WIDTH-1:0] sum_r3;
     logic [WIDTH-1:0] carry_r3;
 
+    assign difference = {1'b0, upper_r2} - {1'b0, lower_r2};
+
     // The knot is added above the fraction bits, so the shift after the sum
-    // drops only the interpolation remainder
+    // drops only the interpolation remainder. The rounding half fills the
+    // free fraction bits of the knot row.
     udcc_booth_multiplier #(
         .MULTIPLICAND_WIDTH  (17),
         .MULTIPLICAND_SIGNED (1'b1),
         .MULTIPLIER_WIDTH    (FRACTION_BITS),
         .ADDENDS             (1),
-        .WIDTH               (WIDTH),
-        .CONSTANT            (ROUNDING)
+        .WIDTH               (WIDTH)
     ) u_product (
-        .multiplicand (difference_r2),
+        .multiplicand (difference),
         .multiplier   (fraction_r2),
-        .addends      ({lower_r2, {FRACTION_BITS{1'b0}}}),
+        .addends      ({lower_r2, ROUNDING}),
         .sum          (product_sum),
         .carry        (product_carry)
     );

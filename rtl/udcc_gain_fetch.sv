@@ -103,28 +103,23 @@ module udcc_gain_fetch (
     logic            prefetch;
     logic [4:0]      next_row;
     logic [1:0]      next_line;
-    logic            write_hit;
-    logic            refresh_wanted;
-    logic            refresh_pending;
     logic            holding;
     logic            reset_toggle;
     row_plan_t       demand_plan;
     row_plan_t       prefetch_plan;
 
     logic [1:0]      request;
-    logic            request_refresh;
+    logic [1:0]      read_sampled;
     logic [4:0]      request_column;
     logic [1:0][3:0] request_row;
     logic [4:0]      request_tile_row;
     logic [1:0]      request_tile_line;
 
     logic [1:0]      wanted;
-    logic            wanted_refresh;
     logic [4:0]      wanted_column;
     logic [1:0][3:0] wanted_row;
     logic [4:0]      wanted_tile_row;
     logic [1:0]      wanted_tile_line;
-    logic            refresh_issued;
 
     assign demand   = window_pair & ~second_pair & (tile_column != 5'd31);
     assign prefetch = window_pair & second_pair & (tile_column == 5'd31);
@@ -143,12 +138,9 @@ module udcc_gain_fetch (
     logic closing_prefetch;
 
     assign closing_prefetch = prefetch & window_last_line;
-    assign write_hit        = gain_write & (gain_write_tile == 10'd0);
-    assign refresh_wanted   = (holding | frame_start_taken) & ~window_pair & (write_hit | refresh_pending);
 
     always_comb begin
         wanted           = 2'b00;
-        wanted_refresh   = 1'b0;
         wanted_column    = 5'd0;
         wanted_row       = '0;
         wanted_tile_row  = 5'd0;
@@ -167,19 +159,13 @@ module udcc_gain_fetch (
             wanted_row       = prefetch_plan.row;
             wanted_tile_row  = next_row;
             wanted_tile_line = next_line;
-        end else if (refresh_wanted) begin
-            wanted[0]      = 1'b1;
-            wanted_refresh = 1'b1;
         end
     end
 
     // A bank is never read in two consecutive cycles. Under the stream rules
-    // only a refresh can be held back here, and it stays pending.
-    assign refresh_issued = wanted_refresh & ~gain_read_enable[0];
-
+    // only a refresh can be held back, and it stays pending.
     always_ff @(posedge clock) begin
         request           <= wanted & ~gain_read_enable;
-        request_refresh   <= wanted_refresh;
         request_column    <= wanted_column;
         request_row       <= wanted_row;
         request_tile_row  <= wanted_tile_row;
@@ -202,25 +188,52 @@ module udcc_gain_fetch (
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            holding         <= 1'b1;
-            refresh_pending <= 1'b0;
-        end else begin
-            if (closing_prefetch) begin
-                holding <= 1'b1;
-            end else if (window_pair) begin
-                holding <= 1'b0;
-            end else if (frame_start_taken) begin
-                holding <= 1'b1;
-            end
-            refresh_pending <= (write_hit | refresh_pending) & ~(refresh_issued | closing_prefetch);
+            holding <= 1'b1;
+        end else if (closing_prefetch) begin
+            holding <= 1'b1;
+        end else if (window_pair) begin
+            holding <= 1'b0;
+        end else if (frame_start_taken) begin
+            holding <= 1'b1;
         end
     end
+
+    // Refresh of tile (0, 0). The write comes from the far side of the block,
+    // so it is registered first, and the refresh decision is made one cycle
+    // later from registered copies of the fetch state of the write's cycle.
+    // The read therefore still reaches the macro at the edge after the write.
+    logic write_hit;
+    logic refresh_slot;
+    logic refresh_keep;
+    logic refresh_pending;
+    logic refresh_wanted;
+    logic refresh_blocked;
+    logic refresh_pending_next;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            write_hit       <= 1'b0;
+            refresh_slot    <= 1'b0;
+            refresh_keep    <= 1'b0;
+            refresh_pending <= 1'b0;
+        end else begin
+            write_hit       <= gain_write & (gain_write_tile == 10'd0);
+            refresh_slot    <= (holding | frame_start_taken) & ~window_pair;
+            refresh_keep    <= ~closing_prefetch;
+            refresh_pending <= refresh_pending_next;
+        end
+    end
+
+    assign refresh_wanted       = refresh_slot & (write_hit | refresh_pending);
+    assign refresh_blocked      = read_sampled[0];
+    assign refresh_pending_next = refresh_keep & ~(refresh_slot & ~refresh_blocked)
+                                  & (write_hit | refresh_pending);
 
     // A refresh that meets the frame's first window pair is dropped, because
     // that pair reads column 1 in the next cycle. Such a refresh serves a
     // write made after the frame start edge, which the frame may or may not
     // see.
-    assign gain_read_enable[0]     = request[0] & ~(request_refresh & window_pair);
+    assign gain_read_enable[0]     = request[0] | (refresh_wanted & ~refresh_blocked & ~window_pair);
     assign gain_read_enable[1]     = request[1];
     assign gain_read_address[8:0]  = {request_row[0], request_column};
     assign gain_read_address[17:9] = {request_row[1], request_column};
@@ -229,20 +242,20 @@ module udcc_gain_fetch (
     // Capture, two edges after the macro samples the address
     // ------------------------------------------------------------------------
 
-    logic [1:0]      read_sampled;
     logic [1:0]      read_waiting;
     logic [4:0]      sampled_tile_row;
     logic [1:0]      sampled_tile_line;
-    logic [4:0]      waiting_tile_row;
-    logic [1:0]      waiting_tile_line;
+    logic [1:0][5:0] read_vertical;
 
+    // The vertical weights of a column are formed a cycle ahead of its
+    // capture, so that only the weighting lies on the path into the corner
+    // registers.
     always_ff @(posedge clock) begin
         read_sampled      <= gain_read_enable;
         read_waiting      <= read_sampled;
         sampled_tile_row  <= request_tile_row;
         sampled_tile_line <= request_tile_line;
-        waiting_tile_row  <= sampled_tile_row;
-        waiting_tile_line <= sampled_tile_line;
+        read_vertical     <= vertical_select(sampled_tile_row, sampled_tile_line);
     end
 
     // Read data holds until its capture only because the port is never
@@ -269,12 +282,10 @@ module udcc_gain_fetch (
     // macro, so the parity check and the vertical weighting of the new column
     // sit on that path, and only the horizontal step is left for R5.
     logic [1:0]      read_valid;
-    logic [1:0][5:0] read_vertical;
     logic            capture_clock;
 
     assign read_valid[0] = ~^gain_read_data[63:0];
     assign read_valid[1] = ~^gain_read_data[127:64];
-    assign read_vertical = vertical_select(waiting_tile_row, waiting_tile_line);
 
     udcc_clock_gate u_capture_gate (
         .clock       (clock),

@@ -65,9 +65,11 @@ module udcc_gain_update #(
     logic [9:0]            write_tile;
     logic                  abort;
 
+    // A pending write implies running, so the abort term of the write is the
+    // frame start alone, which keeps the running flag off the write path.
     assign launch        = launching && (phase == 3'd0);
     assign abort         = frame_start && (running || start);
-    assign write_request = (launched[WRITE_STEP] || write_retry) && !write_skip && !abort;
+    assign write_request = (launched[WRITE_STEP] || write_retry) && !write_skip && !frame_start;
 
     always_ff @(posedge pix_clk) begin
         if (pix_reset || abort) begin
@@ -187,6 +189,7 @@ module udcc_gain_update #(
     logic [13:0]              base;
     logic [13:0]              top;
     logic [13:0]              color_knots [KNOTS];
+    logic [13:0]              upper_knots [KNOTS-1];
 
     // color first, then the two neighbouring knots
     always_comb begin
@@ -201,8 +204,15 @@ module udcc_gain_update #(
 
     assign knot_index    = scaled_stress[15:FRACTION_BITS];
     assign knot_fraction = scaled_stress[FRACTION_BITS-1:0];
+
+    // The upper knot has its own table, so that no increment of the index
+    // sits ahead of its multiplexer
+    for (genvar index = 0; index < KNOTS - 1; index++) begin : g_upper
+        assign upper_knots[index] = color_knots[index+1];
+    end
+
     assign knot_low      = color_knots[{1'b0, knot_index}];
-    assign knot_high     = color_knots[{1'b0, knot_index} + 1'b1];
+    assign knot_high     = upper_knots[knot_index];
 
     always_ff @(posedge pix_clk) begin
         fraction <= knot_fraction;
@@ -318,7 +328,19 @@ module udcc_gain_update #(
     logic [14:0]        raised;
     logic [14:0]        lowered;
 
-    assign target      = match[int'(step_color)*14 +: 14];
+    // The match of the color is registered with the color select. The
+    // settings hold while the update runs, because a frame start stops the
+    // update several cycles before the next configuration loads at R7.
+    always_ff @(posedge pix_clk) begin
+        if (launched[10]) begin
+            target <= match[14 +: 14];
+        end else if (launched[11]) begin
+            target <= match[28 +: 14];
+        end else begin
+            target <= match[0 +: 14];
+        end
+    end
+
     assign twice_below = signed'({{5'd0, target} - {2'd0, product[29:13]}, 1'b0});
     assign step        = signed'({12'd0, gain_step});
     assign rise        = twice_below > step;

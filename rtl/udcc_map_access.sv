@@ -295,9 +295,12 @@ module udcc_map_access (
         end
     end
 
-    assign gain_write      = (gain_enable0[0] && gain_write0[0]) || (gain_enable0[1] && gain_write0[1]);
-    assign gain_write_tile = gain_enable0[1] ? {gain_address0[1][8:5], 1'b1, gain_address0[1][4:0]}
-                                             : {gain_address0[0][8:5], 1'b0, gain_address0[0][4:0]};
+    // Writes seen by the gain fetch. The update and the register access never
+    // share a cycle, so the tile is taken from the writer without waiting for
+    // the bank multiplexers.
+    assign gain_write      = (update_write && !update_conflict) || (register_gain && port_write && !register_conflict);
+    assign gain_write_tile = update_write ? {update_address[8:5], update_bank, update_address[4:0]}
+                                          : {port_address[8:5], port_parity, port_address[4:0]};
 
     // ------------------------------------------------------------------------
     // Ports of the stress macros

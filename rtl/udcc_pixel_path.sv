@@ -283,27 +283,23 @@ module udcc_pixel_path #(
         );
 
         udcc_regamma #(
-            .KNOTS     (KNOTS),
-            .CODE_TERM (1'b1)
+            .KNOTS (KNOTS)
         ) u_regamma_corrected (
             .clock_r8 (rank_clock[8]),
             .clock_r9 (rank_clock[9]),
             .value    (value_r7[lane]),
             .knots    (regamma_knots[COLOR*KNOTS*12 +: KNOTS*12]),
-            .code_r8  (code_pipe[8][lane]),
             .sum_r9   (corrected_sum_r9[lane]),
             .carry_r9 (corrected_carry_r9[lane])
         );
 
         udcc_regamma #(
-            .KNOTS     (KNOTS),
-            .CODE_TERM (1'b0)
+            .KNOTS (KNOTS)
         ) u_regamma_original (
             .clock_r8 (rank_clock[8]),
             .clock_r9 (rank_clock[9]),
             .value    (linear_r7),
             .knots    (regamma_knots[COLOR*KNOTS*12 +: KNOTS*12]),
-            .code_r8  (10'd0),
             .sum_r9   (original_sum_r9[lane]),
             .carry_r9 (original_carry_r9[lane])
         );

@@ -2,21 +2,13 @@
 // udcc_regamma.sv : octave-band regamma of one linear value
 // ============================================================================
 
-// With CODE_TERM set, the carry-save result also holds code * 2^16 + 2^15 + 2,
-// which prepares the output sum code + R(y) - R(x) with its rounding and the
-// +2 that completes the complement of the R(x) pair.
-
 module udcc_regamma #(
-    parameter int KNOTS     = 33,
-    parameter bit CODE_TERM = 1'b0
+    parameter int KNOTS = 33
 ) (
     input  logic                   clock_r8,
     input  logic                   clock_r9,
     input  logic [15:0]            value,
     input  logic [KNOTS*12-1:0]    knots,
-    // verilator lint_off UNUSEDSIGNAL
-    input  logic [9:0]             code_r8,
-    // verilator lint_on UNUSEDSIGNAL
     output logic [27:0]            sum_r9,
     output logic [27:0]            carry_r9
 );
@@ -31,7 +23,7 @@ module udcc_regamma #(
     end
 
     // ------------------------------------------------------------------------
-    // R8: band, segment, fraction, knot and difference
+    // R8: band, segment, fraction and the segment's two knots
     // ------------------------------------------------------------------------
 
     // Band k is the leading one of the value, 0 below 2. The band is kept
@@ -42,7 +34,7 @@ module udcc_regamma #(
     logic [15:0] normalized;
     // verilator lint_on UNUSEDSIGNAL
     logic [11:0] lower_knot;
-    logic [12:0] difference;
+    logic [11:0] upper_knot;
     logic [13:0] fraction;
 
     assign band_select[0] = ~|value[15:1];
@@ -105,11 +97,8 @@ module udcc_regamma #(
         return result;
     endfunction
 
-    logic [11:0] upper_knot;
-
     assign lower_knot = segment_knot(segment_select, 0);
     assign upper_knot = segment_knot(segment_select, 1);
-    assign difference = {1'b0, upper_knot} - {1'b0, lower_knot};
 
     // Fraction: the bits below the leading one, less the segment bits. Band 0
     // spans 0 and 1, so its fraction is the value at bit 13.
@@ -130,43 +119,39 @@ module udcc_regamma #(
     end
 
     logic [11:0] lower_r8;
-    logic [12:0] difference_r8;
+    logic [11:0] upper_r8;
     logic [13:0] fraction_r8;
 
     always_ff @(posedge clock_r8) begin
-        lower_r8      <= lower_knot;
-        difference_r8 <= difference;
-        fraction_r8   <= fraction;
+        lower_r8    <= lower_knot;
+        upper_r8    <= upper_knot;
+        fraction_r8 <= fraction;
     end
 
     // ------------------------------------------------------------------------
     // R9: knot * 2^14 + difference x fraction, in carry-save form
     // ------------------------------------------------------------------------
 
-    localparam int               ADDENDS  = CODE_TERM ? 2 : 1;
-    localparam logic [WIDTH-1:0] CONSTANT = CODE_TERM ? WIDTH'(32'h8002) : '0;
+    // The difference is formed here and not with the knot selection, which
+    // fills R8. The Booth digits come from the fraction, so the difference
+    // only feeds the partial product multiplexers.
+    logic [12:0] difference;
 
-    logic [ADDENDS-1:0][WIDTH-1:0] addends;
-    logic [WIDTH-1:0]              product_sum;
-    logic [WIDTH-1:0]              product_carry;
+    assign difference = {1'b0, upper_r8} - {1'b0, lower_r8};
 
-    assign addends[0] = {2'b00, lower_r8, 14'd0};
-
-    if (CODE_TERM) begin : g_code
-        assign addends[ADDENDS-1] = {2'b00, code_r8, 16'd0};
-    end
+    logic [WIDTH-1:0] product_sum;
+    logic [WIDTH-1:0] product_carry;
 
     udcc_booth_multiplier #(
         .MULTIPLICAND_WIDTH  (13),
         .MULTIPLICAND_SIGNED (1'b1),
         .MULTIPLIER_WIDTH    (14),
-        .ADDENDS             (ADDENDS),
-        .WIDTH               (WIDTH),
-        .CONSTANT            (CONSTANT)
+        .ADDENDS             (1),
+        .WIDTH               (WIDTH)
     ) u_product (
-        .multiplicand (difference_r8),
+        .multiplicand (difference),
         .multiplier   (fraction_r8),
-        .addends      (addends),
+        .addends      ({2'b00, lower_r8, 14'd0}),
         .sum          (product_sum),
         .carry        (product_carry)
     );

@@ -24,10 +24,11 @@ module udcc_stream_output (
     output logic [5:0][9:0]       out_code
 );
 
-    // The R(y) pair already holds the code, the rounding and the +2 of the
-    // two complements, so only the complemented R(x) pair is added here.
+    // code * 2^16 + R(y) - R(x) + 2^15, with R(x) as the complement of its
+    // carry-save pair. The code row also carries the rounding and the +2 that
+    // completes both complements, in bits that the code leaves free.
     for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-        logic [3:0][27:0] rows;
+        logic [4:0][27:0] rows;
         logic [27:0]      row_sum;
         logic [27:0]      row_carry;
         // verilator lint_off UNUSEDSIGNAL
@@ -40,9 +41,10 @@ module udcc_stream_output (
         assign rows[1] = corrected_carry_r9[lane];
         assign rows[2] = ~original_sum_r9[lane];
         assign rows[3] = ~original_carry_r9[lane];
+        assign rows[4] = {2'b00, code_r9[lane], 1'b1, 13'd0, 1'b1, 1'b0};
 
         udcc_compressor_tree #(
-            .ROWS  (4),
+            .ROWS  (5),
             .WIDTH (28)
         ) u_tree (
             .rows  (rows),

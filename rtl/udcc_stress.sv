@@ -44,9 +44,16 @@ module udcc_stress (
     logic [17:0] tile_sum  [3];
     logic [23:0] tile_weight;
     logic [4:0]  tile_shift;
+    logic [26:0] tile_rounding;
     logic        tile_done;
 
     assign tile_done = tap_valid && tap_in_window && tap_second_pair && stress_frame;
+
+    // The rounding half enters the multiplier as an addend. Shifts above 27
+    // drop it, which is exact because the product is below 2^26.
+    logic [26:0] rounding;
+
+    assign rounding = (accumulate_shift == 5'd0) ? 27'd0 : (27'd1 << (accumulate_shift - 5'd1));
 
     always_ff @(posedge pix_clk) begin
         for (int color = 0; color < 3; color++) begin
@@ -65,8 +72,9 @@ module udcc_stress (
     // following edge.
     always_ff @(posedge pix_clk) begin
         if (tile_done) begin
-            tile_weight <= aging_weight;
-            tile_shift  <= accumulate_shift;
+            tile_weight   <= aging_weight;
+            tile_shift    <= accumulate_shift;
+            tile_rounding <= rounding;
         end
     end
 
@@ -129,11 +137,6 @@ module udcc_stress (
     logic [26:0] weighted_sum   [3];
     logic [26:0] weighted_carry [3];
     logic [26:0] increment      [3];
-    logic [26:0] rounding;
-
-    // The rounding half enters the multiplier as an addend. Shifts above 27
-    // drop it, which is exact because the product is below 2^26.
-    assign rounding = (tile_shift == 5'd0) ? 27'd0 : (27'd1 << (tile_shift - 5'd1));
 
     for (genvar color = 0; color < 3; color++) begin : weight_color
         logic [26:0] product_sum;
@@ -149,7 +152,7 @@ module udcc_stress (
         ) u_multiplier (
             .multiplicand (tile_sum[color]),
             .multiplier   (tile_weight[color*8 +: 8]),
-            .addends      (rounding),
+            .addends      (tile_rounding),
             .sum          (product_sum),
             .carry        (product_carry)
         );

@@ -10,6 +10,10 @@ set thread_count 6
 # ----------------------------------------------------------------------------
 
 set clock_period_ps 12500
+
+# ABC maps for a 10 ns target, because wires, OCV, setup and the 0.375 ns
+# uncertainty take about 2.5 ns of a placed rank at the slow corner.
+set abc_delay_target_ps 10000
 set abc_driver_cell sky130_fd_sc_hd__buf_1
 set abc_load_ff     5
 

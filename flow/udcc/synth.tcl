@@ -77,7 +77,7 @@ close $constraints
 # maps for delay once given the period, left 0.85 ns more slack before
 # placement but doubled the cell count (190,000 against 98,000).
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $slow_lib {*}$dont_use_args \
-    -constr $build_dir/abc.constr -D $clock_period_ps
+    -constr $build_dir/abc.constr -D $abc_delay_target_ps
 setundef -zero
 splitnets
 opt_clean -purge
