@@ -35,16 +35,17 @@ R1    high      At KNOTS = 17, with every tile at gain    The output is the inpu
                 1.0 and offset 0, a window pixel of code  R(x), where R(x) is a regamma of the          1,024 codes in the window, output
                 63 leaves as 46 while the pixels around   uncorrected value, so unit gain returns       equal to input. The ``correction``
                 the window stay 63. An octave-band        every code exactly (interface specification,  run against the model at other
-                regamma does not invert the               section 7.5).                                 gains. The model test of the error
-                piecewise-linear degamma, so the window                                                 bound.
-                shows as a rectangle in dark content.
-R2    medium    The gain fetch read its macros in half a  Every macro port clock is gated so that the   An assertion in every testbench
-                cycle, timed from the 2 kB macro's        read data holds, and every read is taken at   run that no port is accessed in
-                typical 25 C view (0.38 to 0.53 ns). The  the second edge after the access (plan,       two consecutive cycles. The
-                only hot view of the family gives 5.9 to  section 6.2). Reads of a port are at least    ``window_origin`` run with window
-                7.8 ns, more than the 4.7 ns left after   two cycles apart, and the first tile column   lines at the four-cycle minimum of
-                the falling edge.                         of a window line is fetched ahead of the      stream rule S2. Sign-off timing at
-                                                          line.                                         the slow corner.
+                regamma does not invert the piecewise-    section 7.5).                                 gains. The model test of the error
+                linear degamma, so the window shows as a                                                bound.
+                rectangle in dark content.
+R2    medium    The gain fetch read its macros in half a  Every macro port clock is gated so that the   RTL assertions, judged in every
+                cycle, timed from the 2 kB macro's        read data holds, and every read is taken at   testbench run, that no port is
+                typical 25 C view (0.38 to 0.53 ns). The  the second edge after the access (plan,       accessed in two consecutive
+                only hot view of the family gives 5.9 to  section 6.2). Reads of a port are at least    cycles. The ``window_origin`` run
+                7.8 ns, more than the 4.7 ns left after   two cycles apart, and the first tile column   with window lines at the four-
+                the falling edge.                         of a window line is fetched ahead of the      cycle minimum of stream rule S2.
+                                                          line.                                         Sign-off timing at the slow
+                                                                                                        corner, not yet run.
 R3    medium    A COMMIT just before a frame start let    Each active copy loads as the frame's first   The ``commit`` run. New curves,
                 the frame's first pair take the old       pair enters the rank that reads it. The       window and enable are committed
                 window and degamma at R1 but the new      window, enable and degamma copies load at     between frames, and the first pair
@@ -55,50 +56,49 @@ R4    medium    A tile line adds up to 4 x 65,535 x 255   The weighted sum is sh
                 saturates the 32-bit stress in 16 stress  interface specification, section 10.2, gives  saturation. The model test of the
                 frames, and weight 1 in about 68 minutes  settings that last 30,000 hours.              accumulation.
                 at one stress frame a second.
-R5    high      A pixel reset after the pixel side wrote  Such a transfer is answered with reg_error =  The ``resets`` run with a pixel
-                a map word, but before the register side  1, the write is done or not, TRANSFER_CUT is  reset in each cycle of a write and
-                saw the acknowledge, either reported a    set, and after reset the responder waits for  of a read transfer, and a first
-                write without effect for a word that had  the request level to fall (interface          transfer after the reset that
-                changed and survives, or left the bridge  specification, section 5.3).                  completes normally.
+R5    high      A pixel reset after the pixel side wrote  Such a transfer is answered with reg_error =  The ``pixel_reset`` runs with a
+                a map word, but before the register side  1, the write is done or not, TRANSFER_CUT is  pixel reset in each cycle of a
+                saw the acknowledge, either reported a    set, and after reset the responder waits for  write and of a read transfer, and
+                write without effect for a word that had  the request level to fall (interface          a first transfer after the reset
+                changed and survives, or left the bridge  specification, section 5.3).                  that completes normally.
                 waiting. The exposure follows every
                 write for about 150 ns.
-R6    medium    An asynchronous reset asserted 50 ps      Both resets are synchronized for assertion    The ``resets`` run with a pixel
-                before a macro clock edge changed csb0,   and release, and no other flop has an         reset at each phase of the stress
-                addr0 or din0 inside the 0.103 ns setup   asynchronous reset, so a write completes or   read-modify-write, every stress
-                window. The stress word, which has no     is cancelled whole.                           word old or new. The sign-off
-                parity, was torn silently and for good.                                                 crossing check on the reset
-                                                                                                        synchronizers.
+R6    medium    An asynchronous reset asserted 50 ps      Both resets are synchronized for assertion    The ``pixel_reset`` runs with a
+                before a macro clock edge changed csb0,   and release, and no other flop has an         pixel reset at each phase of the
+                addr0 or din0 inside the 0.103 ns setup   asynchronous reset, so a write completes or   stress read-modify-write, every
+                window. The stress word, which has no     is cancelled whole.                           stress word old or new. The sign-
+                parity, was torn silently and for good.                                                 off crossing check, not yet run.
 R7    medium    The host wrote curve set A and COMMIT,    COMMIT_PENDING shows the commit, and writes   The ``commit`` run. Writes inside
                 then started set B. The frame start came  to pending registers are refused with         the pending interval are refused,
                 after 20 words of B, so the frame ran on  reg_error until it has loaded (interface      and the committed frame matches
                 a mix of A and B, and the host could not  specification, section 9).                    set A.
                 see that a commit was pending.
-R8    medium    After a pixel reset the first valid       The edges at which pairs are dropped and      The ``resets`` run with a frame
-                pairs, with in_frame_start among them,    taken are specified, and pairs pass through   start in the first cycle after
-                fell inside the synchronizer delay and    uncorrected until the first accepted frame    release and in the first accepted
-                were dropped. The position then had no    start (interface specification, sections 3.2  cycle. The ``passthrough`` run.
-                origin and the first frame's window was   and 4.2).
+R8    medium    After a pixel reset the first valid       The edges at which pairs are dropped and      The ``pixel_reset`` and
+                pairs, with in_frame_start among them,    taken are specified, and pairs pass through   ``frame_start`` runs with a frame
+                fell inside the synchronizer delay and    uncorrected until the first accepted frame    start in the first cycle after
+                were dropped. The position then had no    start (interface specification, sections 3.2  release and in the first accepted
+                origin and the first frame's window was   and 4.2).                                     cycle.
                 misplaced.
 R9    medium    At the slow corner the far sinks lie      Stage-by-stage budget in the plan, section    The project's insertion and skew
-                about 3.8 mm of route from the south      7.1, with a met4 trunk at double width and    script at the slow corner on the
-                pin. Repeated wire and fixed stages       0.3 ns held for the ECO. The estimate gives   frozen and on the ECO layout, in
-                reach about 3.5 ns, and replacing         3.25 ns frozen and 3.30 ns after the ECO,     make signoff.
+                about 3.8 mm of route from the south      7.1, with a met4 trunk at double width and    script at the slow corner, not yet
+                pin. Repeated wire and fixed stages       0.3 ns held for the ECO. The estimate gives   written: the clock tree is not
+                reach about 3.5 ns, and replacing         3.25 ns frozen and 3.30 ns after the ECO,     built yet.
                 clkbuf_16 in the ECO could add up to 0.9  since buf_12 is as fast as clkbuf_16 at
                 ns more.                                  these loads. The margin is 0.25 ns, so the
                                                           tree is measured on the first placed run.
 R10   medium    Rank depth at ss left no room. The        The subtraction sits one rank ahead of each   Placed timing per rank at
                 regamma product rank, with a 13-bit       multiply, products stay in carry-save form,   ss_100C_1v60 in the flow run on
-                difference, a 7-row adder tree and a      bilinear weighting takes two shift-add        the trial netlist, within 5% of
-                20-bit final adder, had no slack before   steps, and multiplies are Booth radix-4 or    the period. Sign-off timing with
-                wire. A 16 x 14 full-adder multiply took  compressor trees (plan, section 2).           0.4 ns of setup slack at freeze.
-                about 12.7 ns, and bilinear weighting in
+                difference, a 7-row adder tree and a      bilinear weighting takes two shift-add        the trial netlist
+                20-bit final adder, had no slack before   steps, and multiplies are Booth radix-4 or    (runs/README.rst), then sign-off
+                wire. A 16 x 14 full-adder multiply took  compressor trees (plan, section 2).           timing with 0.4 ns of setup slack
+                about 12.7 ns, and bilinear weighting in                                                at freeze.
                 one rank about 12.4 ns with 1 mm between
                 the corner registers.
 R11   medium    The size rule selects KNOTS = 33, not     Clocking, outline and ECO are planned at      Cell count of the first synthesis,
                 the planned 17. The block then has about  KNOTS = 33, with a utilization band of 44.5%  recorded in the plan, section 12.
-                13,000 registers instead of 9,000 and     to 45.5% and the frozen design near 44.8%     Utilization check in CI on the
-                about 0.6 mm2 of cells, and the ECO must  (plan, sections 4.1, 10 and 12).              frozen layout and on the ECO
-                replace about 3,400 mux4 cells, which                                                   layout.
+                13,000 registers instead of 9,000 and     to 45.5% and the frozen design near 44.8%     The floorplan check in CI on the
+                about 0.6 mm2 of cells, and the ECO must  (plan, sections 4.1, 10 and 12).              global placement.
+                replace about 3,400 mux4 cells, which
                 grow by 13,000 to 38,000 um2 inside a
                 fixed outline.
 ====  ========  ========================================  ============================================  ==================================
@@ -124,15 +124,19 @@ C1    high      Only the gain fetch had the long read.    Every macro port clock
                 a cycle after the falling edge, less      consecutive cycles, and a register read       frames and updates. The ``stress``
                 than the derated hot view's 6.5 to 8.6    waits for two free port 0 cycles (interface   run. Sign-off timing on every
                 ns.                                       specification, section 8.4).                  macro read path.
-C2    medium    The eight-band regamma is too coarse at   The regamma has sixteen octave bands down to  The model test of the 2-code bound
-                dark codes. At KNOTS = 33, gamma 2.2 and  [0, 2). The output stays within 2 codes at    at the three gains. The
-                gain 1.2, code 48 gave 56 where 52 is     uniform gains of 0.8, 1.2 and 1.5 (interface  ``gain_accuracy`` run.
-                exact, and codes 54 to 58 all gave 63.    specification, sections 7.4 and 7.6).
-C3    medium    A COMMIT executed while the frame's       The commit is sampled at R1 with the frame's  The ``commit`` run with COMMIT
-                first pair was between R1 and R7 loaded   first pair and carried with it to R7, where   written at each edge from the
-                the new regamma at R7 for a frame that    the second group loads. A later commit waits  frame start until its first pair
-                had taken the old degamma at R1.          for the next frame (interface specification,  reaches R7.
-                                                          section 9).
+C2    medium    The eight-band regamma is too coarse at   The regamma has sixteen octave bands down to  The model test of the bound at the
+                dark codes. At KNOTS = 33, gamma 2.2 and  [0, 2), with one segment in each dark band    three gains (2 codes from code 16
+                gain 1.2, code 48 gave 56 where 52 is     and up to four in the bright ones. The        upwards, 5 below). The
+                exact, and codes 54 to 58 all gave 63.    output stays within 2 codes from code 16      ``gain_accuracy`` run.
+                                                          upwards, and 5 below, at uniform gains of
+                                                          0.8, 1.2 and 1.5 (interface specification,
+                                                          sections 7.4 and 7.6).
+C3    medium    A COMMIT executed while the frame's       The commit is sampled at R1 with the frame's  The ``commit`` run for a commit
+                first pair was between R1 and R7 loaded   first pair and carried with it to R7, where   between frames. The bench cannot
+                the new regamma at R7 for a frame that    the second group loads. A later commit waits  place a COMMIT at a given pixel
+                had taken the old degamma at R1.          for the next frame (interface specification,  edge through the register port, so
+                                                          section 9).                                   the edges from the frame start to
+                                                                                                        R7 are not tested.
 C4    high      A 64-bit gain word written as two 32-bit  The low half is staged. The high-half write   The ``registers`` run with low and
                 transfers could be read half old and      stores the whole word in both macros in one   high writes, a refused high half,
                 half new, and the parity written with     cycle with parity made by the block, or is    read-back of both halves of one

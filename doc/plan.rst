@@ -315,8 +315,9 @@ output path with 5% derate                    1.40      formula
 slack at the output pin                       2.46      formula, estimate
 ============================================  ========  =========================
 
-R1 and R10 are placed against their edges by script, within 150 um of their
-pins. Sign-off lets a port register's clock stand up to 300 ps from the mean,
+The slack above assumes R1 and R10 within about 150 um of their pins. The
+placement scripts do not yet hold them there, so the port paths are judged
+from the placed timing of each run. Sign-off lets a port register's clock stand up to 300 ps from the mean,
 and that spread comes out of the slack above.
 
 6.2 SRAM reads

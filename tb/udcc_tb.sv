@@ -261,6 +261,9 @@ module udcc_tb;
                2 * column >= active_window_x && 2 * column <= active_window_x + 126;
     endfunction
 
+    // corrected linear values y of the last pair that model_pair judged
+    int          model_linear [6];
+
     // expected output of a corrected pair, per the interface specification
     function automatic bit model_pair(logic [59:0] codes, int column, int line, output logic [59:0] result);
         int tile_column;
@@ -307,6 +310,7 @@ module udcc_tb;
                 code       = lane_code(codes, pixel * 3 + color);
                 linear     = degamma(code, active_degamma[color]);
                 corrected  = clamp(((longint'(linear) * gain + 2048) >>> 12) + offset, 0, 65535);
+                model_linear[pixel * 3 + color] = corrected;
                 difference = (longint'(code) <<< 16) + regamma(corrected, active_regamma[color])
                              - regamma(linear, active_regamma[color]) + 32768;
                 result[(pixel * 3 + color) * 10 +: 10] = 10'(clamp(difference >>> 16, 0, 1023));
@@ -314,6 +318,50 @@ module udcc_tb;
         end
         return 1'b1;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Stress accumulation of corrected pairs
+    // ------------------------------------------------------------------------
+
+    bit          stress_model = 0;
+    int          stress_weight [3];
+    int          stress_accumulate_shift = 0;
+    longint      stress_sum [3];
+    bit          stress_sum_known = 0;
+    int          stress_updates = 0;
+
+    // Each window line adds the weighted sum of a tile's four values to its
+    // stress word, once the tile's second pair has arrived.
+    task automatic stress_pair(int column, int line, bit known);
+        int     place;
+        int     tile;
+        longint increment;
+        longint total;
+        place = (2 * column - active_window_x) % 4;
+        tile  = ((line - active_window_y) / 4) * 32 + (2 * column - active_window_x) / 4;
+        if (place == 0) begin
+            stress_sum       = '{0, 0, 0};
+            stress_sum_known = 1'b1;
+        end
+        stress_sum_known = stress_sum_known && known;
+        for (int color = 0; color < 3; color++)
+            if (known)
+                stress_sum[color] += longint'(model_linear[color] + model_linear[3 + color]);
+        if (place != 2)
+            return;
+        for (int color = 0; color < 3; color++) begin
+            if (!stress_sum_known || !stress_known[color][tile]) begin
+                stress_known[color][tile] = 1'b0;
+                continue;
+            end
+            increment = stress_sum[color] * longint'(stress_weight[color]);
+            if (stress_accumulate_shift != 0)
+                increment = (increment + (longint'(1) << (stress_accumulate_shift - 1))) >> stress_accumulate_shift;
+            total = longint'(stress_map[color][tile]) + increment;
+            stress_updates++;
+            stress_map[color][tile] = total > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(total);
+        end
+    endtask
 
     // ========================================================================
     // Pixel stream driver and output checker
@@ -417,13 +465,15 @@ module udcc_tb;
         end
     endtask
 
-    // frame with idle cycles at random inside its lines and a random
-    // horizontal blanking that still keeps 4 cycles between window lines
-    task automatic push_gapped_frame(int line_pairs, int lines, int hblank_limit, int mode = MODE_MODEL);
+    // frame with idle cycles at random inside its lines from gap_line on and
+    // a random horizontal blanking that still keeps 4 cycles between window
+    // lines
+    task automatic push_gapped_frame(int line_pairs, int lines, int hblank_limit, int mode = MODE_MODEL,
+                                     int gap_line = 0);
         int hblank;
         for (int line = 0; line < lines; line++) begin
             for (int column = 0; column < line_pairs; column++) begin
-                if (column != 0 && rng.below(5) == 0)
+                if (column != 0 && line >= gap_line && rng.below(5) == 0)
                     push_idle(rng.range(1, 3));
                 push_cycle(1'b1, column == 0, column == 0 && line == 0, random_codes(), mode);
             end
@@ -670,6 +720,8 @@ module udcc_tb;
                 pair.expected = modelled;
                 pairs_model_checked++;
             end
+            if (stress_model)
+                stress_pair(position_column, position_line, pair.check);
         end
         flight.push_back(pair);
     endtask
@@ -1186,6 +1238,7 @@ module udcc_tb;
         int regamma_knot [KNOTS];
         int window_x;
         int line_pairs;
+        logic [31:0] value;
 
         // correction disabled, idle cycles inside lines and random markers
         // on every invalid cycle
@@ -1196,21 +1249,54 @@ module udcc_tb;
         if (pairs_corrected != 0)
             fail("pairs corrected with correction disabled");
 
-        // correction enabled over a random map: pairs outside the window pass
+        // Correction enabled over a random map, with the window below line
+        // 511 and steep regamma curves that fall in places. Pairs outside the
+        // window pass. The frame is a stress frame at large weights, and the
+        // stress of tile row 0 is read back.
         gamma_curves(degamma_knot, regamma_knot);
+        for (int i = 1; i < KNOTS - 1; i++)
+            regamma_knot[i] = clamp(longint'(regamma_knot[i]) + rng.range(-700, 700), 0, 4095);
         write_curves(degamma_knot, regamma_knot);
-        load_gain_rows(7, 1);
+        load_gain_rows(3, 1);
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'h0);
+            for (int i = 0; i < (color == 0 ? 32 : 8); i++)
+                write_register(MAP_DATA, i == 5 ? 32'hFFFF_FF80 : rng.next() >> 4);
+        end
         window_x = 4 * rng.range(0, 6);
         write_register(WINDOW_X, 32'(window_x));
-        write_register(WINDOW_Y, 32'(rng.range(0, 6)));
+        write_register(WINDOW_Y, 32'(512 + rng.range(0, 6)));
         write_register(CONTROL, 32'd1);
+        // Alternating weight bits give every Booth digit of the weight
+        // multiply a nonzero partial product. A shift of 19 puts the rounding
+        // half at product bit 18, where the other tests never have it.
+        stress_weight = '{8'hAA, 8'hD5, rng.range(128, 255)};
+        stress_accumulate_shift = 19;
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(AGING_WEIGHT, 32'(stress_weight[0] | stress_weight[1] << 8 | stress_weight[2] << 16));
+        write_register(ACCUMULATE_SHIFT, 32'(stress_accumulate_shift));
         commit();
-        line_pairs = (window_x + 128) / 2 + rng.range(2, 12);
-        push_gapped_frame(line_pairs, legal_lines() + rng.below(4), 5);
+        stress_model = 1'b1;
+        line_pairs = (window_x + 128) / 2 + rng.range(1, 4);
+        push_gapped_frame(line_pairs, legal_lines() + rng.below(4), 3, MODE_MODEL,
+                          int'(pending_control[WINDOW_Y]) - 2);
         push_idle(30);
         wait_flight_empty();
-        if (pairs_model_checked < 24 * 64)
+        stress_model = 1'b0;
+        $display("INFO %0d modelled stress updates", stress_updates);
+        if (pairs_model_checked < 10 * 64)
             fail($sformatf("only %0d corrected pairs were checked", pairs_model_checked));
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'h0);
+            for (int i = 0; i < (color == 0 ? 32 : 8); i++) begin
+                if (!stress_known[color][i])
+                    fail($sformatf("stress word %0d of color %0d has no model", i, color));
+                read_register(MAP_DATA, value);
+            end
+        end
+        forget_stress();
     endtask
 
     // ========================================================================
@@ -1539,6 +1625,10 @@ module udcc_tb;
             write_register(address, rng.next(), 1'b1);
             read_register(address, value, 1'b1);
         end
+        // the map region's unused word
+        write_register(16'h0403, rng.next(), 1'b1);
+        read_register(16'h0403, value, 1'b1);
+
         // color 3 of every curve, at a random index and at index 0
         for (int curve = 0; curve < 3; curve++) begin
             address = knot_address(curve, 3, rng.below(64));
@@ -1556,9 +1646,14 @@ module udcc_tb;
                 read_register(knot_address(curve, color, KNOTS - 1), value);
             end
 
-        // commit pending refuses pending writes and COMMIT, and nothing changes
+        // commit pending refuses pending writes and COMMIT, and nothing
+        // changes. The efficiency knots keep their values through the curve
+        // writes at the same indices.
         gamma_curves(degamma_knot, regamma_knot);
         write_curves(degamma_knot, regamma_knot);
+        for (int color = 0; color < 3; color++)
+            for (int i = 0; i < KNOTS; i++)
+                read_register(knot_address(2, color, i), value);
         for (int a = 16'h0010; a <= 16'h0020; a++)
             if (is_control_pending(16'(a)))
                 write_register(16'(a), control_reset(16'(a)));
@@ -1790,6 +1885,17 @@ module udcc_tb;
         write_register(MAP_DATA, word[31:0]);
         write_register(MAP_DATA, word[63:32] ^ 32'h0000_8000, 1'b1);
         wait_stream_empty();
+
+        // the maps stay busy while the update runs
+        read_status(status);
+        for (int i = 0; i < 200 && !status[UPDATE_RUNNING]; i++)
+            read_status(status);
+        if (!status[UPDATE_RUNNING])
+            fail($sformatf("no gain update seen after a stress frame (STATUS %h)", status));
+        write_register(MAP_DATA, word[63:32] ^ 32'h0000_8000, 1'b1);
+        read_status(status);
+        if (!status[UPDATE_RUNNING] || !status[MAPS_BUSY])
+            fail($sformatf("STATUS %h after a map write during the update", status));
         wait_status_clear(32'h1 << MAPS_BUSY | 32'h1 << UPDATE_RUNNING);
         expect_register(PARITY_ERRORS, 32'd1);
         expect_register(STATUS, 32'h0, 32'h1 << UPDATE_CUT);
@@ -2144,6 +2250,12 @@ module udcc_tb;
         expect_register(STATUS, 32'h1 << POSITION_KNOWN);
         expect_register(CONTROL, 32'h0);
         expect_register(WINDOW_Y, 32'h0);
+
+        // map access restarts at the low half of gain tile 0
+        read_register(MAP_DATA, value);
+        expect_register(MAP_TILE, 32'h0);
+        read_register(MAP_DATA, value);
+        expect_register(MAP_TILE, 32'h1);
 
         // knots survive: a new commit gives the same corrected output
         write_register(WINDOW_X, 32'd8);
@@ -2635,9 +2747,9 @@ module udcc_tb;
 
     task automatic finish_bench();
         $display("FIGURE latency_cycles %0d", max_latency);
-        $display("INFO %0d pairs in, %0d out, %0d corrected (%0d checked by the bench model, %0d unchecked), %0d frames, %0d transfers, longest transfer %0d cycles",
+        $display("INFO %0d pairs in, %0d out, %0d corrected (%0d checked by the bench model, %0d unchecked), %0d frames, %0d transfers, longest transfer %0d cycles, %0d pix_clk cycles",
                  pairs_taken, pairs_out, pairs_corrected, pairs_model_checked, pairs_unchecked, rule_frames, transfers,
-                 max_transfer_cycles);
+                 max_transfer_cycles, pix_edges);
         if (error_count == 0 && pairs_out == 0) begin
             error_count = 1;
             first_error = "no pair left the block";
