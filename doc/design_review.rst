@@ -9,11 +9,11 @@ Chimneyswift-UDCC design review
 1. Review
 =========
 
-The block plan was reviewed before design work by reviewers who had no part
-in it, working only from the block implementation specification and the plan.
-They worked concrete cases through it and reported only faults that they
-could show with a failing case. The plan was then fixed, and the revised plan
-was reviewed again from reading it, with nothing run. Each fault below keeps
+The block plan was reviewed before design work, from the block
+implementation specification and the plan alone. Concrete cases were worked
+through the plan, and only faults shown by a failing case were kept. The
+plan was then fixed, and the revised plan was reviewed again by reading, with
+nothing run. Each fault below keeps
 its failing case, its severity, the fix now in the plan or in the interface
 specification, and the test or run that covers it.
 

@@ -131,6 +131,13 @@ Core W x H                                 3,913 x 1,957  formula, um
 Die                                        3,933 x 1,977  formula, um
 =========================================  =============  ============================
 
+The measured area replaces the estimate. The trial netlist of 69,362 cells
+synthesizes to 0.79 mm2 of standard cells, and the flow sizes the core for
+A_c = 1.04 mm2 at u = 0.448, which gives a core of 4,167 x 2,084 um and a
+die of 4,187 x 2,105 um. After repair the placed cells and taps came to
+1.090 mm2, so utilization measured 45.32% (run P3 of the run record). The
+next outline takes A_c = 1.09 mm2 to land at 44.8%.
+
 The utilization band is 44.5% to 45.5%. At the estimated outline this admits
 0.562 to 0.638 mm2 of cells and taps. The frozen design sits near 44.8%
 (0.585 mm2), so the ECO has 53,600 um2 of growth before the band's upper
@@ -545,17 +552,26 @@ hierarchy has nothing to judge.
 12. Knot count
 ==============
 
-``KNOTS`` = 33 was chosen by the size rule, which takes the knot count whose
-placed design comes nearest 37,000 cells. The sixteen-band regamma needs
-``KNOTS`` - 1 to be a multiple of 16, so the candidates are 17 and 33. Repair
-and the clock tree add 15% to 25% to the synthesized count.
+The size rule of the plan takes the knot count whose placed design comes
+nearest 37,000 cells. The sixteen-band regamma needs ``KNOTS`` - 1 to be a
+multiple of 16, so the candidates are 17 and 33. The table gives the
+synthesized counts of both.
 
-======================================  ==========================================  ========
-Knot count                              Cells                                       Source
-======================================  ==========================================  ========
-17, synthesized                         25,600                                      estimate
-17, placed                              29,400 to 32,000                            estimate
-33, synthesized                         32,600                                      estimate
-33, placed                              37,500 to 40,800                            estimate
-33, first synthesis                     to be filled from the first synthesis
-======================================  ==========================================  ========
+======================================  ==========  =========================================
+Knot count and synthesis                Cells       Source
+======================================  ==========  =========================================
+33, first synthesis, area script        190,162     flow synthesis of the 19:19 RTL, run S1
+33, speed script                        90,972      flow synthesis of the 19:40 RTL, run P1
+33, adder and mux4 cells                69,362      flow synthesis of commit 2393e55
+17, adder and mux4 cells                59,057      same recipe on commit 927e85d RTL
+======================================  ==========  =========================================
+
+Both counts lie far above 37,000, and the rule alone would take 17.
+``KNOTS`` = 33 is kept, because at 17 the output misses the accuracy bound of
+the interface specification, section 7.6, by a wide margin: the reference
+model measures up to 13.2 codes of error at gain 1.5 with 17 knots, against
+1.75 codes from code 16 upwards with 33. The 10,000 cells of the difference
+are the knot registers and their selects. The placed count is therefore
+about twice the planned 37,000 cells. The synthesized netlist stays under
+the locked cell setting of 74,000, and the outline follows the measured area
+(section 4.1).

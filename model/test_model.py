@@ -46,7 +46,7 @@ def accuracy_limit(knot_count, code):
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Shared functions
 # ----------------------------------------------------------------------------
 
 def plan_band_positions(knot_count):

@@ -1,0 +1,136 @@
+.. ============================================================================
+.. README.rst : record of the udcc implementation runs
+.. ============================================================================
+
+=================================
+Chimneyswift-UDCC run record
+=================================
+
+1. Runs
+=======
+
+Each run that decided something is listed below. Timing is at
+ss_100C_1v60 with ideal clocks, 5% OCV and 0.375 ns of setup uncertainty,
+hold at ff_n40C_1v95. Area is standard cells and taps without the macros.
+No run has reached global routing yet, so overflow and DRC counts do not
+exist.
+
+=====  ==========  ===========  =======  =======  ========  ========  ===  ====================================
+Run    RTL         Stage        WNS, ns  TNS, ns  Hold, ns  Overflow  DRC  Area, um2 and cells
+=====  ==========  ===========  =======  =======  ========  ========  ===  ====================================
+S1     19:19 tree  synthesis    --       --       --        --        --   1,085,112 standard cells, 190,162
+                                                                             cells
+P1     19:40 tree  placement    -1.477   -238.2   +0.138    --        --   1,259,103 with taps, 106,407 cells
+                                                                             and 82,320 taps
+P2     927e85d     repair       --       --       --        --        --   stopped in repair_design after 40
+                                                                             minutes
+P3     2393e55     placement    -0.333   -3.94    +0.165    --        --   1,089,794 with taps, 79,770 cells
+                                                                             and 77,186 taps
+=====  ==========  ===========  =======  =======  ========  ========  ===  ====================================
+
+2. S1: first synthesis
+======================
+
+The first synthesis of the full RTL used ABC's area-recovering script. It
+gave 190,162 cells and 1.085 mm2 of standard cells, 2.6 times the locked
+cell setting of 74,000. Each full adder of the carry-save trees became about
+ten two-input gates::
+
+    udcc_compressor_tree    58 instances   69,659 cells
+    udcc_registers           1 instance    31,977 cells   8,615 flops
+    total                                 190,162 cells  13,654 flops
+
+The speed script brought the block to 90,972 cells, and in the flow now the
+carry-save trees are mapped to the kit's full and half adders and the knot
+selects to mux4 cells, which gives 69,533 cells on the RTL of commit 927e85d
+(Yosys stat). Loading the pending knot words through clock
+gates had removed another 3,988 cells.
+
+3. P1: first placement
+======================
+
+The first placed run used the RTL of 19:40 and the speed script. Global
+placement was wirelength-driven, because the timing-driven mode rebuffered
+about 88,000 pins a pass and had not finished a pass in 40 minutes.
+repair_design inserted 7,396 buffers; repair_timing then left::
+
+    wns max -1.477
+    tns max -238.194
+    worst slack min 0.138
+
+The three path families that missed were all single-cycle paths with too
+much logic in one rank::
+
+    -1.477  u_gain_update.launched   -> u_gain_fetch.request        R1, 27 stages, long wire
+    -1.472  u_correction.value_r7    -> u_regamma.difference_r8     knot select and subtraction
+    -1.392  u_registers.aging_weight -> u_stress.increment          weight multiply and shift
+
+The fix was in the RTL (commit 2393e55): the knot difference moved into the
+product rank in degamma and regamma, the tile (0,0) refresh decision was
+registered, and the bilinear vertical weights were registered a cycle early.
+Unplaced arrivals fell from 12.42 to 9.75 ns (fetch request) and from 8.04 to
+4.73 ns (regamma R8). The case analysis on scan_enable also left its
+13,600-pin net unbuffered in P1; the flow now leaves the scan pins free
+during placement so that they are repaired.
+
+4. P2 and P3: adder cells, and the scan enable net
+==================================================
+
+P2 placed the netlist of the new synthesis (full and half adder cells for the
+carry-save trees, mux4 cells for the knot selects, 69,533 cells) with the
+scan pins free during repair, so that the scan enable net is buffered.
+repair_design then printed no progress for over 40 minutes::
+
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+            0 |     +0.0% |       0 |       0 |             0 |     85695
+
+A copy of the global placement with the scan enable and test mode nets held
+untouched ran, in verbose mode, through 59,000 nets in a minute. The
+14,182-load scan enable net was the cause. P2 was stopped, and place.tcl now
+splits that net's loads into 200 um bins by location, with one buf_8 for
+each of the 85 bins, before repair_design, which then took 146 s.
+
+P3 is the run of commit eb79cc5 (flow) on the RTL of commit 2393e55, whose
+knot differences moved into the product ranks. The worst paths at
+ss_100C_1v60 after repair_timing::
+
+    -0.333  u_input.reset_r1          -> u_map_access.port_enable    reset fanout into the port arbiter
+    -0.174  u_gain_update.top         -> u_gain_update.stage_sum     efficiency knot select and add
+    -0.149  u_regamma.lower_r8        -> u_regamma.sum_r9            knot difference and product tree
+
+WNS is within the specification's 5% of the period (-0.625 ns). The worst
+slack of each group, from a separate OpenSTA session on the placed database
+with placement parasitics:
+
+======================================  ==========
+Endpoints                               Slack, ns
+======================================  ==========
+``in_*`` pins to R1                      +0.441
+R1 registers of the stream input        +0.715
+R2 (degamma knot select)                +4.592
+R3 (degamma product)                    +2.414
+R5 (bilinear)                           +10.787
+R6 (correction product)                 +2.560
+R7 (correction resolve)                 +1.654
+R8 (regamma knot select)                +1.837
+R9 (regamma difference and product)     -0.149
+R10 to the ``out_*`` pins                +1.575
+gain fetch                              -0.041
+stress accumulation                     +2.056
+gain update                             -0.174
+register file                           +2.327
+map access                              -0.333
+register port inputs                    +29.128
+======================================  ==========
+
+The logic is packed in the middle of the band, as the picture shows, since
+global placement is wirelength-driven and R1 and R10 are not yet held
+against their pins. The input paths keep only 0.44 ns, so the next placement
+step is to hold R1 and R10 near their edges. Hold is judged at ff_n40C_1v95
+with ideal clocks only; the clock tree, routing and sign-off timing with
+extracted parasitics have not been run.
+
+``signoff run signoff/udcc.toml --early`` on the global placement of P3
+passed lock, exceptions, constrained, sdc and the tap rule (SIGNOFF
+PARTIAL); it notes that the two SRAM multicycle paths rest on the project's
+own assertion, which the RTL makes in every unit that drives a macro port.
