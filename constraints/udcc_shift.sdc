@@ -78,3 +78,16 @@ set_input_delay  {*}$outside -max 20.0 $register_inputs
 set_input_delay  {*}$outside -min 0.0  $register_inputs
 set_output_delay {*}$outside -max 20.0 [get_ports {reg_ack reg_read_data* reg_error}]
 set_output_delay {*}$outside -min 0.0  [get_ports {reg_ack reg_read_data* reg_error}]
+
+# ----------------------------------------------------------------------------
+# Bridge crossing
+# ----------------------------------------------------------------------------
+
+# The bridge's request level and held fields reach pix_clk flops only
+# through their D pins, which shift mode never selects, so these paths
+# carry no hold relation here.  They are asynchronous in the functional
+# mode, where the handshake bounds them (F2c read -3.5 ns on them with
+# both trees from one tester source).  The scan path into the pix_clk
+# flops leaves the chain's lockup latch, which is not named, so it stays
+# timed.
+set_false_path -hold -from [get_cells {u_reg_bridge.request_level_reg u_reg_bridge.held_*}] -to [get_clocks pix_clk]

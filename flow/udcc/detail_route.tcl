@@ -22,7 +22,7 @@ detailed_route \
 
 # Antennas that the routed wires still break get diodes and a repair route
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     global_connect
     detailed_route \
         -output_drc $build_dir/reports/6_2_route_drc.rpt \

@@ -48,9 +48,12 @@ report_tns -digits 3
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antenna diodes go in after detailed routing (detail_route.tcl): each
-# repair round here reran the overflow iterations, about 17 minutes a round
-# in run F1c, and one round only cut the violations from 2,567 to 1,822.
+# Diodes go in on the global routes, ahead of detailed routing, with 30%
+# of margin on the ratio.  F2c, which left them all to one round after
+# detailed routing, inserted 7,741 diodes there, rerouted for 2 h 10 min
+# and still left 414 nets over the limit.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $grt_antenna_iterations -ratio_margin 30
+global_connect
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
 check_placement -verbose
 

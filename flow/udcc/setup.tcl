@@ -145,6 +145,7 @@ set grt_layer_adjustments {
 # Overflow fell from 590 after 5 iterations to 425 after 30 (run F1c), at
 # about a minute each, so the route is taken after 10
 set grt_overflow_iterations 10
+set grt_antenna_iterations  3
 set antenna_rounds          1
 set drt_end_iteration 64
 
