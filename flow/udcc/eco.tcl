@@ -106,6 +106,16 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         -output_drc $build_dir/reports/6_3_eco_drc.rpt \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
+
+    # Rerouted nets can break the antenna rule again
+    for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        global_connect
+        detailed_route \
+            -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+            -droute_end_iter $drt_end_iteration \
+            -verbose 1
+    }
     check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
 }
 

@@ -48,12 +48,12 @@ report_tns -digits 3
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Diodes go in on the global routes, ahead of detailed routing, with 30%
-# of margin on the ratio.  F2c, which left them all to one round after
-# detailed routing, inserted 7,741 diodes there, rerouted for 2 h 10 min
-# and still left 414 nets over the limit.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $grt_antenna_iterations -ratio_margin 30
-global_connect
+# Antenna diodes go in after detailed routing (detail_route.tcl).  Repair
+# here (run F3b: 3,192 violations, 1,387 jumpers and 9,447 diodes) left the
+# incremental route to clear the overflow that the first route keeps, and it
+# dropped the double-width rule from the trunk and then one branch after
+# another, a full round of overflow iterations each.  It can move here once
+# global routing ends without overflow.
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
 check_placement -verbose
 

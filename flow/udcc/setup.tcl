@@ -145,8 +145,13 @@ set grt_layer_adjustments {
 # Overflow fell from 590 after 5 iterations to 425 after 30 (run F1c), at
 # about a minute each, so the route is taken after 10
 set grt_overflow_iterations 10
-set grt_antenna_iterations  3
+# Antenna rounds after detailed routing and after the routed repair, each
+# a repair and a reroute; ANTENNA_ROUNDS overrides it for a run that has to
+# end sooner, and the run record says so
 set antenna_rounds          1
+if {[info exists ::env(ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
 set drt_end_iteration 64
 
 # ----------------------------------------------------------------------------
