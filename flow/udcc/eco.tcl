@@ -35,8 +35,9 @@ foreach {corner rules} {
     write_spef $build_dir/6_3_eco_$corner.spef
     read_spef -corner $corner $build_dir/6_3_eco_$corner.spef
 }
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+# The timer's own slack is in seconds
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns, %d slew and %d capacitance misses" \
