@@ -280,7 +280,7 @@ early-global: $(GLOBAL_DB)
 # failed, and the target fails if any did.
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/udcc.toml --record || status=1; \
+	signoff run signoff/udcc.toml -D results=$(BUILD_DIR) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DB:.odb=.def) CHECK_ARGS=--judge-scan \
 	    | tee $(BUILD_DIR)/reports/check_floorplan_final.txt || status=1; \
