@@ -1137,6 +1137,22 @@ module udcc_tb;
         end
     endtask
 
+    // The macros power up with random contents, so a tile that the bench
+    // has never written is read back through the port before it is used.
+    task automatic current_gain_word(int tile, output logic [63:0] word);
+        logic [31:0] low;
+        logic [31:0] high;
+        if (!gain_known[tile]) begin
+            write_register(MAP_SELECT, MAP_GAIN);
+            write_register(MAP_TILE, 32'(tile));
+            read_register(MAP_DATA, low);
+            read_register(MAP_DATA, high);
+            gain_map[tile]   = {high, low};
+            gain_known[tile] = 1'b1;
+        end
+        word = gain_map[tile];
+    endtask
+
     function automatic logic [63:0] random_gain_word(int low_gain, int high_gain, int offset_limit);
         return gain_word(rng.range(low_gain, high_gain), rng.range(-offset_limit, offset_limit - 1),
                          rng.range(low_gain, high_gain), rng.range(-offset_limit, offset_limit - 1),
@@ -1874,6 +1890,18 @@ module udcc_tb;
         forget_stress();
     endtask
 
+    // FETCH_PARITY must be set once the tagged frame reaches a window line
+    // whose fetches have touched only the tile rows that the test loaded.
+    task automatic parity_at_line(int tag, int line_pairs, int line);
+        logic [31:0] status;
+        while (!tag_edge.exists(tag))
+            @(negedge pix_clk);
+        until_pix_edge(tag_edge[tag] + (active_window_y + line) * line_pairs);
+        read_status(status);
+        if (!status[FETCH_PARITY])
+            fail($sformatf("FETCH_PARITY clear at window line %0d, after the tile with failed parity", line));
+    endtask
+
     task automatic test_registers();
         logic [31:0] value;
         logic [31:0] status;
@@ -1900,10 +1928,17 @@ module udcc_tb;
             if (is_control_pending(16'(a)))
                 expect_register(16'(a), control_reset(16'(a)));
         expect_register(COMMIT, 32'h0);
-        expect_register(STATUS, 32'h0);
         expect_register(PARITY_ERRORS, 32'h0);
         expect_register(MAP_SELECT, 32'h0);
         expect_register(MAP_TILE, 32'h0);
+
+        // The fetch reads tile (0, 0) during the reset, so FETCH_PARITY may
+        // be set if that word powered up with failed parity. It is cleared
+        // then, and every other bit must read 0.
+        current_gain_word(0, word);
+        if (^word)
+            write_register(STATUS, 32'h1 << FETCH_PARITY);
+        expect_register(STATUS, 32'h0);
 
         // pending registers: written bits read back, others read 0
         for (int round = 0; round < 2; round++)
@@ -2093,10 +2128,15 @@ module udcc_tb;
         end
         write_register(MAP_SELECT, 32'h0);
 
-        // the committed frame ignores the refused writes; parity tile used as 1.0
+        // The committed frame ignores the refused writes, and the parity
+        // tile is used as 1.0. Tile rows 8 to 31 keep their power-up
+        // contents, which the fetch reaches from window line 29, so
+        // FETCH_PARITY is also judged at window line 16.
         line_pairs = (int'(pending_control[WINDOW_X]) + 128) / 2 + 4;
-        push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
+        expect_register(STATUS, 32'h0, 32'h1 << FETCH_PARITY);
+        push_frame(line_pairs, legal_lines(), 0, MODE_MODEL, 80);
         push_idle(40);
+        parity_at_line(80, line_pairs, 16);
         wait_flight_empty();
         expect_register(STATUS, 32'h0, 32'h1);
         expect_register(COMMIT, 32'h0);
@@ -2125,10 +2165,11 @@ module udcc_tb;
         // map words. The frame still runs on the old configuration.
         fork
             begin
-                push_frame(line_pairs, legal_lines(), 0, MODE_MODEL);
+                push_frame(line_pairs, legal_lines(), 0, MODE_MODEL, 81);
                 push_idle(40);
             end
             begin
+                parity_at_line(81, line_pairs, 16);
                 for (int i = 0; i < 60; i++) begin
                     case (rng.below(6))
                         0: begin
@@ -2266,7 +2307,9 @@ module udcc_tb;
         forget_stress();
 
         // Test mode: maps never written, pixel reset taken without the
-        // synchronizer. The reset cuts the frame under way.
+        // synchronizer. The reset cuts the frame under way. Tile 300 is read
+        // back first, so that its read after test mode is judged.
+        current_gain_word(300, word);
         word = random_gain_word(1000, 9000, 64);
         pix_cycles(60);
 
@@ -2365,9 +2408,9 @@ module udcc_tb;
                 address   = MAP_DATA;
             end
             2, 5: begin
+                current_gain_word(tile, old_word);
                 write_register(MAP_SELECT, 32'h0);
                 write_register(MAP_TILE, 32'(tile));
-                old_word  = gain_map[tile];
                 new_word  = random_gain_word(1000, 9000, 64);
                 write_register(MAP_DATA, new_word[31:0]);
                 old_value = old_word[63:32];
@@ -2375,9 +2418,9 @@ module udcc_tb;
                 address   = MAP_DATA;
             end
             4: begin
+                current_gain_word(tile, old_word);
                 write_register(MAP_SELECT, 32'h0);
                 write_register(MAP_TILE, 32'(tile));
-                old_word  = gain_map[tile];
                 old_value = old_word[31:0];
                 address   = MAP_DATA;
             end
@@ -2732,9 +2775,9 @@ module udcc_tb;
         // The window pairs meet the write of a tile in use in an order that
         // the bench does not know, so they go unchecked until it is settled.
         if (kind == 1) begin
+            current_gain_word(tile, old_word);
             write_register(MAP_SELECT, 32'h0);
             write_register(MAP_TILE, 32'(tile));
-            old_word = gain_map[tile];
             new_word = random_gain_word(1000, 9000, 64);
             write_register(MAP_DATA, new_word[31:0]);
             address   = MAP_DATA;
