@@ -261,18 +261,18 @@ module udcc_gain_fetch (
     // Read data holds until its capture only because the port is never
     // clocked in the cycle after a read. A start from random state can look
     // like a read in the previous cycle, so the check waits for the reset to
-    // set this mark. Its value differs from both an all-zero and an all-one
-    // start.
-    logic [1:0] reset_mark;
+    // set this mark. Two bits matched one random start in
+    // four, so the mark is a 32-bit pattern.
+    logic [31:0] reset_mark;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            reset_mark <= 2'b01;
+            reset_mark <= 32'h5a3c_c3a5;
         end
     end
 
     always_ff @(posedge clock) begin
-        if (!reset && reset_mark == 2'b01) begin
+        if (!reset && reset_mark == 32'h5a3c_c3a5) begin
             assert (!(gain_read_enable[0] && read_sampled[0]));
             assert (!(gain_read_enable[1] && read_sampled[1]));
         end

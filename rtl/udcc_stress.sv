@@ -197,19 +197,19 @@ module udcc_stress (
     // ------------------------------------------------------------------------
 
     // A start from random state can look like an access in the previous
-    // cycle, so the checks wait for the reset to set this mark. Its value
-    // differs from both an all-zero and an all-one start.
-    logic [1:0] reset_mark;
+    // cycle, so the checks wait for the reset to set this mark. Two bits
+    // matched one random start in four, so the mark is a 32-bit pattern.
+    logic [31:0] reset_mark;
 
     always_ff @(posedge pix_clk) begin
         if (pix_reset) begin
-            reset_mark <= 2'b01;
+            reset_mark <= 32'h5a3c_c3a5;
         end
     end
 
     // stage2 is the read of the previous cycle
     always_ff @(posedge pix_clk) begin
-        if (!pix_reset && reset_mark == 2'b01) begin
+        if (!pix_reset && reset_mark == 32'h5a3c_c3a5) begin
             assert (!(read_enable && stage2));
         end
     end
