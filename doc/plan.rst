@@ -674,3 +674,18 @@ That leaves 0.55 points (49,000 um2) below the band's upper edge for the
 ECO, against the 13,000 to 38,000 um2 that section 10 estimates for the
 mux4 replacements. Routing adds its antenna diodes on top (1,685 nets with
 violations at global route in F2b), which the routed run must measure.
+
+Two changes followed the freeze, each with its reason, and neither changes
+the logic of the frozen RTL:
+
+============  ============================================================
+Commit        Change and reason
+============  ============================================================
+d023fa8       Synthesis maps register arrays per word. The sign-off rtl
+              check could not pair 356 registers on F2c's netlist.
+9159de8       The reset mark that guards the SRAM port assertions grows
+              from 2 to 32 bits. It matched a random start in 3 of 16 RTL
+              runs from random state, and the assertions fired before
+              reset. The mark feeds only the assertions, and synthesis
+              gives a netlist identical to F3's.
+============  ============================================================

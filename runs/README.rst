@@ -504,3 +504,45 @@ runs only at placement and in the routed ECO. The ECO stage now repairs
 slew and capacitance before timing (commit dda266e). F3 was not routed in
 detail: with 551 gcells of overflow and setup 2.5 ns short it is not ready,
 and the machine was taken by F2c's sign-off.
+
+12. F3 routed: routed repair, shift-mode crossing and the bench at power-up
+===========================================================================
+
+F3c is F3's global route (section 11) routed in detail at 10 threads with
+the flow of commit 629e8a0, from the same database as F3. Its antenna
+rounds were set to none (``ANTENNA_ROUNDS=0``) for this run, because a
+round after routing took 2 h 10 min on F2c and the sign-off run had to
+fit in the same session. The antennas are therefore open on F3c.
+
+Antenna repair on the global routes was tried first (run F3b, at 4
+threads). It found 3,192 violations and inserted 1,387 jumpers and 9,447
+diodes, but the incremental route that follows could not clear the
+overflow that the first route keeps: it dropped the double-width rule
+from the trunk, then from one branch after another, a full round of
+overflow iterations each. It was stopped after 15 minutes, and the repair
+stays after detailed routing until global routing ends without overflow.
+
+The routed repair stage was first tried on F2c's routed database (run
+ecot, one thread, stopped before its reroute). With the SPEF of each
+corner read back it found 1,248 slew and 104 capacitance violations;
+repair_design resized 1,138 cells and added 62 buffers, setup repair then
+took WNS from -1.056 to -0.378 ns (its worst endpoint the GATE pin of a
+cloned degamma clock gate), and hold repair added 20 buffers for 21
+endpoints. The trial also showed that the stage logged its slacks in
+seconds (``-0.000 ns``), which is how F2c's log read; they are now
+converted.
+
+F3c's detailed route reached 0 violations after 12 iterations in 76 min
+(72,406 after the first), with 1,967 nets over an antenna rule. Its routed
+repair, with the SPEF of each corner read back, read a worst setup slack
+of -3.278 ns and hold of -0.502 ns with scan enable free, and 3,876 slew
+and 601 capacitance misses. repair_design resized 1,183 cells and added 76
+buffers, setup repair took WNS from -0.963 to -0.431 ns (the worst
+endpoints are the scan-enable pins of cloned clock gates, which sign-off's
+modes hold constant), and hold repair added 33 buffers. The reroute of
+the nets on changed cells then stopped with DRT-1010 (non-orthogonal
+wire) on 195 nets, and again when every net whose pins changed or moved
+(3,960) was routed again. The repair therefore did not reach F3c's final
+stage: its final database was made from the routed one directly, as for
+F2c, and the stage now routes every signal net again from the updated
+global routes (run F3e).

@@ -48,7 +48,7 @@ utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns,
 # ----------------------------------------------------------------------------
 
 # Only cells that repair adds or resizes move: the rest are locked around
-# legalisation, and only nets whose pins changed are routed again.
+# legalisation.
 if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses} {
     set block [ord::get_db_block]
     set before [dict create]
@@ -56,8 +56,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Setup repair is bounded to the worst endpoints: on the routed block
-    # every move costs a detailed route of its nets.
+    # Setup repair is bounded to the worst endpoints, so that few cells move
     # Long routed nets left small drivers with slews of up to 3.8 ns (run
     # F3 at global route), so drivers are sized and buffered before the
     # timing repair.
@@ -88,20 +87,22 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
             $inst setPlacementStatus PLACED
         }
     }
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            # Nets that repair created have no wire yet
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+    # Every signal wire is routed again from the updated global routes.  On
+    # F3c, a reroute of only the nets whose pins changed or moved (3,960)
+    # stopped in its first iteration with DRT-1010 (non-orthogonal wires) on
+    # 195 nets.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
     global_connect
     global_route -end_incremental
-    utl::info FLW 401 "[llength $changed] instances added or resized"
+    utl::info FLW 401 "[llength $changed] instances added or resized, $rerouted nets to route again"
 
     detailed_route \
         -output_drc $build_dir/reports/6_3_eco_drc.rpt \
