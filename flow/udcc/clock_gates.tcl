@@ -7,18 +7,23 @@
 # registers are cut into clusters of neighbours, and every cluster gets its
 # own copy of the gate beside it, so that a gate becomes a leaf of the
 # tree.  A cluster is halved across its longer side until it holds at most
-# the setting's registers on an estimated 250 um of wire, about 0.07 pF,
-# where an sdlclkp_4 takes 0.6 ns at the slow corner.  A gate that drives
-# an SRAM clock pin moves next to that pin.
+# the setting's registers and its estimated load stays under
+# clock_gate_load_pf, where an sdlclkp_4 gives 0.12 ns of slew at the
+# typical corner against the 0.15 ns limit.  Clusters of 16 registers on
+# 250 um of wire reached 0.22 ns on the global routes of run F3.  A gate
+# that drives an SRAM clock pin moves next to that pin.
 
-set clock_gate_wire_um 250.0
+set clock_gate_load_pf   0.036
+set clock_pin_pf         0.0018
+set clock_wire_pf_per_um 0.00021
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Points {x y iterm} halved until each part is small enough.  The wire is
 # the half perimeter, grown by 8% for each load past the third.
-proc split_points {points max_loads max_wire} {
+proc split_points {points max_loads max_load_pf} {
+    global clock_pin_pf clock_wire_pf_per_um
     set x_values {}
     set y_values {}
     foreach point $points {
@@ -29,24 +34,26 @@ proc split_points {points max_loads max_wire} {
     set span_x [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]}]
     set span_y [expr {[tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
     set wire   [expr {($span_x + $span_y) * (1.0 + 0.08 * max(0, $count - 3))}]
-    if {$count == 1 || ($count <= $max_loads && $wire <= $max_wire)} {
+    set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+    set load   [expr {$count * $clock_pin_pf + $wire / double($dbu) * $clock_wire_pf_per_um}]
+    if {$count == 1 || ($count <= $max_loads && $load <= $max_load_pf)} {
         return [list $points]
     }
     set axis    [expr {$span_x >= $span_y ? 0 : 1}]
     set ordered [lsort -integer -index $axis $points]
     set middle  [expr {$count / 2}]
-    concat [split_points [lrange $ordered 0 [expr {$middle - 1}]] $max_loads $max_wire] \
-        [split_points [lrange $ordered $middle end] $max_loads $max_wire]
+    concat [split_points [lrange $ordered 0 [expr {$middle - 1}]] $max_loads $max_load_pf] \
+        [split_points [lrange $ordered $middle end] $max_loads $max_load_pf]
 }
 
-proc load_clusters {loads max_loads max_wire} {
+proc load_clusters {loads max_loads max_load_pf} {
     set points {}
     foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
         lappend points [list $x $y $iterm]
     }
     set clusters {}
-    foreach part [split_points $points $max_loads $max_wire] {
+    foreach part [split_points $points $max_loads $max_load_pf] {
         set members {}
         foreach point $part {
             lappend members [lindex $point 2]
@@ -71,7 +78,6 @@ proc centroid {iterms} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-set wire_dbu [expr {round($clock_gate_wire_um * $dbu)}]
 set gates_before 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -99,7 +105,7 @@ foreach gate [$block getInsts] {
         dict set inputs $pin [[$gate findITerm $pin] getNet]
     }
     set group 0
-    foreach members [load_clusters $loads $clock_gate_max_loads $wire_dbu] {
+    foreach members [load_clusters $loads $clock_gate_max_loads $clock_gate_load_pf] {
         if {$group == 0} {
             $gate setLocation {*}[centroid $members]
             incr group
@@ -141,7 +147,7 @@ foreach iterm [$clock_net getITerms] {
 # behind, so it replaces the setting's clkbuf_2.
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set leaves 0
-foreach members [load_clusters $free $clock_gate_max_loads $wire_dbu] {
+foreach members [load_clusters $free $clock_gate_max_loads $clock_gate_load_pf] {
     set name   "pix_clk_leaf_$leaves"
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set net    [odb::dbNet_create $block ${name}_clock]

@@ -1,19 +1,25 @@
 # ============================================================================
-# clock_tree.tcl : pix_clk tree placed by script to its tips
+# clock_tree.tcl : pix_clk tree placed by script down to the gates
 # ============================================================================
 
 set tree_buffer     sky130_fd_sc_hd__clkbuf_16
-set branch_count    8
 set pin_buffer_um   20.0
 set tree_ndr        clock_double
+set group_max_tips  12
+
+# Longest wire from a tip's point to its region or SRAM port gate before a
+# feed buffer is added on the way
+set tip_reach_um    600.0
+set port_reach_um   900.0
 
 # Regions are halved until each holds at most tip_max_sinks sinks within
-# tip_max_span_um in each direction, but never below tip_min_sinks.  The
-# tree builder gives a region of up to 15 sinks a single buffer, one stage
-# short of the others, which the balance below makes up.
-set tip_max_sinks   96
-set tip_min_sinks   8
-set tip_max_span_um 300.0
+# tip_max_span_um in each direction, but never below tip_min_sinks.  One
+# buffer at the region's centre drives its gates and leaf buffers, about
+# 0.2 pF in a dense region.  A sparse region of free registers' leaf
+# buffers stops splitting at the minimum, however wide.
+set tip_max_sinks   20
+set tip_min_sinks   4
+set tip_max_span_um 150.0
 
 # Balance of the tips: sizes of the buffer that drives a tip net, a
 # second stage for a tip this much early, and the overshoot allowed
@@ -22,12 +28,17 @@ set tip_buffers {
     sky130_fd_sc_hd__clkbuf_8
 }
 set tip_stage_ns     0.35
-set tip_stage_rounds 3
+set tip_stage_rounds 4
 set tip_tolerance_ns 0.02
 
-# Stages below each tip, built by the tree builder
-set tip_cluster_size     12
-set tip_cluster_diameter 50
+# A smaller tip buffer is kept only where the slew at its loads stays
+# under this limit with placement parasitics.  Global routes of run F3
+# took a clkbuf_8 on 1 mm of tip wire to 1.26 ns.
+set tip_slew_limit_ns 0.30
+
+# reg_clk tree, built by the tree builder
+set reg_cluster_size     12
+set reg_cluster_diameter 50
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -130,6 +141,14 @@ proc rising_arrival {pin} {
     expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
+proc load_slew {net_name} {
+    set worst 0.0
+    foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    return $worst
+}
+
 # Latest and earliest arrival from the pix_clk pin at the given sinks
 proc sink_arrivals {sinks} {
     set origin [rising_arrival [sta::find_pin pix_clk]]
@@ -157,8 +176,8 @@ foreach iterm [$port_net getITerms] {
         [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
-# SRAM port gates stand beyond the macro rows, where they would draw the
-# tree builder's root out of their region, so each gets a tip of its own.
+# SRAM port gates stand out in the macro rows, so each gets a tip of its
+# own and no region buffer.
 set band_sinks {}
 set port_gates {}
 foreach sink $sinks {
@@ -169,8 +188,25 @@ foreach sink $sinks {
     }
 }
 
-set regions [split_region $band_sinks $tip_max_sinks $tip_min_sinks \
-    [expr {round($tip_max_span_um * $dbu)}]]
+# Gates and leaf buffers form regions of their own, because a leaf buffer
+# of a few registers runs up to 0.2 ns ahead of a gate beside it and only
+# whole regions are balanced.
+set gate_sinks {}
+set leaf_sinks {}
+foreach sink $band_sinks {
+    if {[string match $clock_gate_master_pattern [[[[lindex $sink 2] getInst] getMaster] getName]]} {
+        lappend gate_sinks $sink
+    } else {
+        lappend leaf_sinks $sink
+    }
+}
+set span [expr {round($tip_max_span_um * $dbu)}]
+set regions {}
+foreach population [list $gate_sinks $leaf_sinks] {
+    if {[llength $population]} {
+        lappend regions {*}[split_region $population $tip_max_sinks $tip_min_sinks $span]
+    }
+}
 set band_regions [llength $regions]
 foreach sink $port_gates {
     lappend regions [list $sink]
@@ -182,64 +218,143 @@ foreach region $regions {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk, branches and tips
+# Trunk, spines, groups and tips
 # ----------------------------------------------------------------------------
 
-# The band is cut by x into spans of equal width, each with a branch point
-# at the centre of its tips.  The trunk ends at the median x of the sinks,
-# where one buffer for each branch drives the wire to it.  Buffers in
-# parallel are avoided, because the timer loads each of them with the
-# whole net: six on one spine showed 1.6 ns and a slew of 1.8 ns.  The tip
-# buffers stand at their branch point, not at their region's centre,
-# because the tree builder puts a root buffer at the centre of a net's
-# sinks and a buffer of ours there would only drive that root.
-set tip_x_values {}
-foreach tip $tips {
-    lappend tip_x_values [lindex $tip 0]
-}
-set span_first [tcl::mathfunc::min {*}$tip_x_values]
-set span_width [expr {([tcl::mathfunc::max {*}$tip_x_values] - $span_first) / double($branch_count) + 1}]
-set branch_members [lrepeat $branch_count {}]
-for {set index 0} {$index < [llength $tips]} {incr index} {
-    set branch [expr {int(([lindex $tips $index 0] - $span_first) / $span_width)}]
-    lset branch_members $branch [concat [lindex $branch_members $branch] $index]
-}
-set branches {}
-foreach members $branch_members {
-    if {![llength $members]} continue
-    set points {}
-    foreach index $members {
-        lappend points [lindex $tips $index]
+# The band tips are halved by x into two halves of equal tip count, each
+# half is cut into two columns of equal width, and each column's tips are
+# halved across the longer side into groups of at most group_max_tips.
+# The trunk ends midway between the two inner column points.  There one
+# spine buffer for each column drives the wire to a quarter buffer midway
+# to its column point, and that one the wire on to the column point, where
+# one buffer for each group drives the wire to the group's mean point.
+# The group's tip buffers stand there, each driving the wire to its
+# region's buffer, so that no buffer drives much more than half a
+# millimetre of wire.  Eight buffers at the centre, each driving up to
+# 2 mm of branch and 21 tips, reached a slew of 1 ns on the global routes,
+# and spines of 1.3 mm without the quarter buffer 0.68 ns.
+proc split_tips {tips members levels max_count} {
+    if {[llength $members] <= $max_count && $levels <= 0} {
+        return [list $members]
     }
-    lappend branches [list [mean_point $points] $members]
+    set points [lmap index $members {lindex $tips $index}]
+    lassign [bounding_box $points] x_min y_min x_max y_max
+    set axis [expr {$levels > 0 || $x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+    set ordered [lsort -integer -command [list apply {{tips axis first second} {
+        expr {[lindex $tips $first $axis] - [lindex $tips $second $axis]}
+    }} $tips $axis] $members]
+    set middle [expr {[llength $ordered] / 2}]
+    concat [split_tips $tips [lrange $ordered 0 [expr {$middle - 1}]] [expr {$levels - 1}] $max_count] \
+        [split_tips $tips [lrange $ordered $middle end] [expr {$levels - 1}] $max_count]
 }
-set band_x_values [lsort -integer [lmap sink $band_sinks {lindex $sink 0}]]
-set centre_x [lindex $band_x_values [expr {[llength $band_x_values] / 2}]]
-set centre [list $centre_x [lindex [mean_point $tips] 1]]
 
+proc midpoint {first second} {
+    list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] \
+        [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+}
+
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+proc mean_of {tips members} {
+    mean_point [lmap index $members {lindex $tips $index}]
+}
+
+# Columns and groups of the band tips
+set band_tips [lrange [lsearch -all $tips *] 0 [expr {$band_regions - 1}]]
+set columns {}
+foreach half [split_tips $tips $band_tips 1 [llength $band_tips]] {
+    set x_values [lmap index $half {lindex $tips $index 0}]
+    set middle [expr {([tcl::mathfunc::min {*}$x_values] + [tcl::mathfunc::max {*}$x_values]) / 2}]
+    set west {}
+    set east {}
+    foreach index $half {
+        if {[lindex $tips $index 0] < $middle} {
+            lappend west $index
+        } else {
+            lappend east $index
+        }
+    }
+    foreach members [list $west $east] {
+        lappend columns [list [mean_of $tips $members] [split_tips $tips $members 0 $group_max_tips]]
+    }
+}
+
+# Each SRAM port tip hangs from the quarter net of the column nearest to
+# its gate, a group stage and a region stage short of the band tips,
+# because its gate stands in a macro row up to 2.4 mm from the column
+# point.  Fed from a group, the far port tips set the insertion delay of
+# the whole tree.
+set port_tips [lrange [lsearch -all $tips *] $band_regions end]
+set column_ports [dict create]
+foreach index $port_tips {
+    set best ""
+    foreach column $columns column_index {0 1 2 3} {
+        set length [distance [lindex $column 0] [lindex $tips $index]]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $column_index]
+        }
+    }
+    dict lappend column_ports [lindex $best 1] $index
+}
+
+set centre [midpoint [lindex $columns 1 0] [lindex $columns 2 0]]
 set pin_box [[lindex [[$block findBTerm pix_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$pin_box yMax] + round($pin_buffer_um * $dbu)}]
-
 set trunk_net [tree_stage pix_clk_trunk 1 $tree_buffer $port_net $pin_x $pin_y]
 set tree_nets [list $trunk_net]
+
+# Tip buffer at point for the region of index.  Where the region lies
+# farther than reach, feed buffers stand at equal steps on the way.
+proc build_tip {index input_net point reach} {
+    global tips regions band_regions tree_buffer tree_nets tip_nets
+    lassign $point x y
+    lassign [lindex $tips $index] end_x end_y
+    set steps [expr {int(ceil([distance $point [lindex $tips $index]] / double($reach)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set input_net [tree_stage pix_clk_tip_${index}_feed_far_$step 1 $tree_buffer $input_net {*}$point]
+        lappend tree_nets $input_net
+        set point [list [expr {$x + ($end_x - $x) * $step / $steps}] [expr {$y + ($end_y - $y) * $step / $steps}]]
+    }
+    set tip_net [tree_stage pix_clk_tip_$index 1 $tree_buffer $input_net {*}$point]
+    lappend tree_nets $tip_net
+    lappend tip_nets [$tip_net getName]
+    set sink_net $tip_net
+    if {$index < $band_regions} {
+        set sink_net [tree_stage pix_clk_region_$index 1 $tree_buffer $tip_net {*}[lindex $tips $index]]
+        lappend tree_nets $sink_net
+    }
+    foreach sink [lindex $regions $index] {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $sink_net
+    }
+}
+
 set tip_nets {}
-set built_nets {}
-foreach branch $branches {
-    lassign $branch point members
-    set branch_net [tree_stage pix_clk_branch_[llength $tree_nets] 1 $tree_buffer $trunk_net {*}$centre]
-    lappend tree_nets $branch_net
-    foreach index $members {
-        set tip_net [tree_stage pix_clk_tip_$index 1 $tree_buffer $branch_net {*}$point]
-        foreach sink [lindex $regions $index] {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $tip_net
+set tip_reach [expr {round($tip_reach_um * $dbu)}]
+set port_reach [expr {round($port_reach_um * $dbu)}]
+foreach column $columns column_index {0 1 2 3} {
+    lassign $column column_point groups
+    set spine_net [tree_stage pix_clk_spine_$column_index 1 $tree_buffer $trunk_net {*}$centre]
+    set quarter_net [tree_stage pix_clk_quarter_$column_index 1 $tree_buffer $spine_net \
+        {*}[midpoint $centre $column_point]]
+    lappend tree_nets $spine_net $quarter_net
+
+    foreach members $groups group_index [lsearch -all $groups *] {
+        set group_point [mean_of $tips $members]
+        set group_net [tree_stage pix_clk_group_${column_index}_$group_index 1 $tree_buffer \
+            $quarter_net {*}$column_point]
+        lappend tree_nets $group_net
+        foreach index $members {
+            build_tip $index $group_net $group_point $tip_reach
         }
-        lappend tree_nets $tip_net
-        lappend tip_nets [$tip_net getName]
-        if {$index < $band_regions} {
-            lappend built_nets [$tip_net getName]
+    }
+    if {[dict exists $column_ports $column_index]} {
+        foreach index [dict get $column_ports $column_index] {
+            build_tip $index $quarter_net $column_point $port_reach
         }
     }
 }
@@ -247,14 +362,20 @@ lassign $centre centre_x centre_y
 utl::info FLW 220 [format "pix_clk trunk from %.1f %.1f to %.1f %.1f, %d tips" \
     [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] \
     [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [llength $tip_nets]]
+foreach column $columns column_index {0 1 2 3} {
+    lassign [lindex $column 0] x y
+    utl::info FLW 223 [format "pix_clk column %d at %.0f %.0f, %d groups" $column_index \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [lindex $column 1]]]
+}
 
 # ----------------------------------------------------------------------------
-# Stages below the tips
+# reg_clk tree
 # ----------------------------------------------------------------------------
 
-# The tree builder moves the driver of each net that it builds to the
-# net's root, which would leave the branches to drive the tip nets.  The
-# tree's buffers are therefore legalized and held firm while it runs.
+# The pix_clk tree is legalized and held firm while the tree builder builds
+# reg_clk, so that none of its buffers moves.  The tree builder is given
+# none of the pix_clk nets, because its root buffer in each tip's region
+# and the level below it took two stages where the region buffer takes one.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set tree_buffers {}
@@ -267,16 +388,13 @@ foreach net $tree_nets {
     }
 }
 
-# Only the tip nets of the band and reg_clk are listed, so that the tree
-# above the tips is kept and the gates and leaf buffers stay the tree's
-# sinks.
 clock_tree_synthesis \
-    -clk_nets [concat $built_nets reg_clk] \
+    -clk_nets reg_clk \
     -root_buf $tree_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size $tip_cluster_size \
-    -sink_clustering_max_diameter $tip_cluster_diameter \
+    -sink_clustering_size $reg_cluster_size \
+    -sink_clustering_max_diameter $reg_cluster_diameter \
     -no_insertion_delay \
     -apply_ndr none \
     -repair_clock_nets
@@ -285,12 +403,12 @@ foreach inst $tree_buffers {
     $inst setPlacementStatus PLACED
 }
 
-# The trunk and branches take double width and spacing.  With the rule on
-# the tip nets as well, global routing dropped it from tip nets one at a
-# time, each after a full round of overflow iterations.
+# The trunk, spines and quarter nets take double width and spacing.  With
+# the rule on the 32 group nets as well, global routing dropped it from
+# group nets one at a time, each after a full round of overflow iterations.
 create_ndr -name $tree_ndr -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
 foreach net $tree_nets {
-    if {[string match pix_clk_tip_* [$net getName]]} continue
+    if {![regexp {^pix_clk_(trunk|spine|quarter)} [$net getName]]} continue
     assign_ndr -ndr $tree_ndr -net [$net getName]
 }
 
@@ -303,8 +421,8 @@ foreach net $tree_nets {
 # buffer, and the buffer that drives the tip net then takes the size whose
 # latest sink comes nearest the target without passing it.
 # A clkbuf_4 on a tip net took 1.3 ns with a slow input, far from its
-# table, so the sizes stop at clkbuf_8.  The tree builder's buffers are
-# legalized first, because their moves shift the arrivals.
+# table, so the sizes stop at clkbuf_8.  The tree's buffers are legalized
+# first, because their moves shift the arrivals.
 detailed_placement
 estimate_parasitics -placement
 set tip_sinks [dict create]
@@ -352,6 +470,7 @@ foreach tip_net $tip_nets {
     dict set tip_drivers $tip_net [[[$block findNet $tip_net] getFirstOutput] getInst]
 }
 set trial_latest [dict create]
+set trial_slew   [dict create]
 foreach master_name $tip_buffers {
     set master [[ord::get_db] findMaster $master_name]
     dict for {tip_net driver} $tip_drivers {
@@ -361,6 +480,7 @@ foreach master_name $tip_buffers {
     foreach tip_net $tip_nets {
         dict set trial_latest $tip_net $master_name \
             [lindex [sink_arrivals [dict get $tip_sinks $tip_net]] 0]
+        dict set trial_slew $tip_net $master_name [load_slew $tip_net]
     }
 }
 dict for {tip_net driver} $tip_drivers {
@@ -368,6 +488,7 @@ dict for {tip_net driver} $tip_drivers {
     set best_latest [dict get $trial_latest $tip_net $best_master]
     foreach master_name [lrange $tip_buffers 1 end] {
         set latest [dict get $trial_latest $tip_net $master_name]
+        if {[dict get $trial_slew $tip_net $master_name] > $tip_slew_limit_ns} continue
         if {$latest <= $target + $tip_tolerance_ns && $latest > $best_latest} {
             set best_master $master_name
             set best_latest $latest
