@@ -451,57 +451,58 @@ its leaves by wire length, not delay: 6.3 ns of insertion delay and 1.94 ns
 of setup skew in run F2c.
 
 The tree is therefore placed by script (flow/udcc/clock_tree.tcl) down to
-its tips, and the tree builder builds only the stages below them:
+the clock gates, and the tree builder builds only the ``reg_clk`` tree:
 
-1. Every clock gate is cloned into groups of at most 16 registers on about
-   250 um of wire, each copy beside its group. Registers without a gate
-   are grouped the same way behind a clkbuf_4 leaf buffer, whose delay
-   follows a gate's over the same range of loads. An SRAM port gate
-   stands beside its clock pin.
-2. The band's gates and leaf buffers are cut into regions of at most 96
-   sinks within 300 um (97 regions), and every SRAM port gate is a region
-   of its own (20).
-3. A clkbuf_16 at the pin drives the trunk to the band's centre, where one
-   clkbuf_16 for each of eight branches drives the wire to its branch
-   point, and a tip buffer at the branch point drives each region. The
-   trunk and branches are routed at double width and spacing.
-4. The tree builder builds one or two stages below each band tip, with the
-   tree's own buffers held in place.
+1. Every clock gate is cloned into groups on about 250 um of wire, each
+   copy beside its group, with at most 16 registers and an estimated load
+   of at most 0.036 pF (1.8 fF a pin and 0.21 fF/um of wire). Registers
+   without a gate are grouped the same way behind a clkbuf_4 leaf buffer.
+   An SRAM port gate stands beside its clock pin.
+2. Gates and leaf buffers are cut, apart from each other, into regions of
+   at most 20 within 150 um. One region buffer at the centre drives each.
+3. A clkbuf_16 at the pin drives the trunk to the band's centre. One spine
+   buffer for each column drives the wire to a quarter buffer halfway to
+   the column's point, which drives the group buffers of up to 12 tips
+   each. Each tip buffer stands at its group's point and drives its region
+   buffer. Trunk, spine and quarter nets are routed at double width and
+   spacing.
+4. SRAM port tips hang from their column's quarter net, with a feed buffer
+   at least every 900 um on the way.
 5. Each tip is brought up to the latest tip's arrival: a tip at least
-   0.35 ns early gets a second stage, and its driver is sized between
-   clkbuf_16 and clkbuf_8.
+   0.35 ns early gets a second stage (up to four rounds), and its driver is
+   sized between clkbuf_16 and clkbuf_8 where the slew at its loads stays
+   under 0.30 ns.
 
-Six cells stand from the pin to a register, as in the budget above. Early
-tips carry one to three more (114 in all). Sixteen tips, as planned, left
-three of the tree builder's stages below each tip (8 stages, about 5.5 ns),
-which is why the regions are smaller.
+Seven cells stand from the pin to a register: trunk, spine, quarter,
+group, tip and region buffer, then the gate or leaf buffer. The table
+gives the figures at ss_100C_1v60 without derates, before routing, on F3's
+placement (trials T4 and T6 of the run record, section 13). Insertion
+delay and skew follow the definition of the project's clock-tree check
+(arrival at each register and macro clock pin less the arrival at the
+port). The clock-pin slew at tt was read on the global routes' RC.
 
-The table gives the figures at ss_100C_1v60 with placement parasitics,
-before routing, on the placement of F2c. Insertion delay and skew follow
-the definition of the project's clock-tree check (arrival at each register
-and macro clock pin less the arrival at the port, without derates). Run CT3
-is the committed tree, except that it still gave the tip nets the
-double-width rule, which global routing could not keep.
+=====================================  ==========  ==========  ==========
+Figure                                 F3          T4          T6
+=====================================  ==========  ==========  ==========
+latest clock pin, placement            3.392 ns    3.523 ns    3.554 ns
+skew, placement                        0.689 ns    0.486 ns    0.519 ns
+latest clock pin, global routes        4.146 ns    3.714 ns    3.589 ns
+skew, global routes                    1.547 ns    0.746 ns    0.658 ns
+worst slew on a tree net, global       1.273 ns    0.445 ns    0.466 ns
+routes
+clock-pin slew at tt, global routes    0.218 ns    0.127 ns    0.128 ns
+hold buffers                           517         388         355
+=====================================  ==========  ==========  ==========
 
-=====================================  ==========  ==========
-Figure                                 F2c         CT3
-=====================================  ==========  ==========
-clock gates after cloning              1,258       2,356
-latest clock pin                       6.34 ns     3.373 ns
-earliest clock pin                     --          2.804 ns
-skew over all clock pins               --          0.570 ns
-setup skew, OpenROAD report            1.94 ns     1.42 ns
-WNS after repair                       -0.224 ns   -0.157 ns
-hold buffers                           1,958       473
-=====================================  ==========  ==========
-
-OpenROAD's setup-skew report still reads 1.4 ns, because it counts the
-gates' own clock pins, a stage ahead of their registers. The margins are
-thin: 0.127 ns of insertion delay, less than the 0.3 ns held for the ECO,
-and 0.03 ns of skew, to be measured again on the routed layout. The
-remaining skew comes from the spread of loads within a tip (up to 0.23 ns),
-from the coarse step of a second stage (0.2 to 0.45 ns), and from one SRAM
-port tip that stays early after three rounds.
+T6 is the committed tree. It misses both targets on global routes, by
+0.09 ns of insertion delay and 0.06 ns of skew, and holds none of the
+0.3 ns kept for the ECO. Balancing raises every tip to the slowest, which
+the far SRAM port tips and the groups of the eastern column set, and the
+tips are balanced on placement parasitics, so long eastern nets slow down
+on global routes while short inner paths speed up. The gate copies add
+about 47,900 um2, about half a point of utilization. Lighter eastern
+groups, port feeds with a buffer of their own, and tip sizes chosen on
+global-route parasitics are the next steps.
 
 7.2 Register clock
 ------------------

@@ -546,3 +546,46 @@ wire) on 195 nets, and again when every net whose pins changed or moved
 stage: its final database was made from the routed one directly, as for
 F2c, and the stage now routes every signal net again from the updated
 global routes (run F3e).
+
+13. T1 to T6: the pixel tree judged on global routes
+====================================================
+
+F3's tree met its targets on placement parasitics but not on global
+routes, where its branch nets carried about 2 mm of wire and up to 21 tip
+buffers (0.67 pF on branch 122) and a clkbuf_8 tip buffer drove 0.8 mm
+into the south gap (0.48 pF, slew 1.273 ns). The trials rebuilt the tree
+above the gates on F3's placement, each run through cts.tcl and a global
+route without antenna repair, at 4 threads. Figures are estimates at
+ss_100C_1v60 without derates: placement parasitics, then global-route
+parasitics. The clock-pin slew at tt was read with the tt Liberty on the
+global routes' RC, which does not change with corner.
+
+=====  ==========================================  ===============  ===============  =========  =======  =======
+Run    Tree                                        Placement,       Global route,    tt clock   Hold     WNS at
+                                                   latest / skew    latest / skew    pin slew   buffers  global
+                                                                                                         route, ns
+=====  ==========================================  ===============  ===============  =========  =======  =======
+F3     8 branches from the centre, tips at their   3.392 / 0.689    4.146 / 1.547    0.218      517      -2.091
+       branch points
+T1     spines and quarter points, lighter gate     3.561 / 0.532    3.708 / 0.786    0.126      383      -1.644
+       and leaf groups
+T2     four spines, tips at group points           3.493 / 0.669    3.615 / 0.872    0.126      397      -3.529
+T4     leaf buffers in regions of their own,       3.523 / 0.486    3.714 / 0.746    0.127      388      -1.918
+       double width on the top nets only
+T6     T4 with SRAM port tips on the quarter       3.554 / 0.519    3.589 / 0.658    0.128      355      -2.243
+       nets and feed buffers
+=====  ==========================================  ===============  ===============  =========  =======  =======
+
+T3 (region buffers in place of the tree builder) was stopped at global
+route, where the router dropped the double-width rule from group nets one
+at a time, a round of overflow iterations each; from T4 on the rule is
+kept on the trunk, spine and quarter nets only. T5 (port feeds every
+600 um) balanced to 3.978 ns with derates and was stopped. On T6's latest
+path the stages take 0.085 (pin), 0.43 (trunk), 0.46 (spine), 0.58
+(quarter), 0.67 (group), 0.52 (tip, clkbuf_8), 0.40 (region) and 0.36 ns
+(leaf). The global-route estimate uses single-width RC on the double-width
+nets, which makes it about 10 to 20 ps pessimistic on nets of a millimetre
+or less. T6 adds 1,369 gate copies (3,779 sdlclkp_4) and about 550 tree
+buffers over F3, about 47,900 um2. Its worst data paths on global routes
+(-2.243 ns) are mux4 chains of the gain update behind long nets, not the
+tree. T6 has not been routed.
