@@ -585,7 +585,7 @@ path the stages take 0.085 (pin), 0.43 (trunk), 0.46 (spine), 0.58
 (quarter), 0.67 (group), 0.52 (tip, clkbuf_8), 0.40 (region) and 0.36 ns
 (leaf). The global-route estimate uses single-width RC on the double-width
 nets, which makes it about 10 to 20 ps pessimistic on nets of a millimetre
-or less. T6 adds 1,369 gate copies (3,779 sdlclkp_4) and about 550 tree
+or less. T6 adds 1,369 gate copies (3,779 sdlclkp_4) and about 740 clock
 buffers over F3, about 47,900 um2. Its worst data paths on global routes
 (-2.243 ns) are mux4 chains of the gain update behind long nets, not the
 tree. T6 has not been routed.
