@@ -87,10 +87,15 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
             $inst setPlacementStatus PLACED
         }
     }
+    global_connect
+    global_route -end_incremental
+
     # Every signal wire is routed again from the updated global routes.  On
     # F3c, a reroute of only the nets whose pins changed or moved (3,960)
     # stopped in its first iteration with DRT-1010 (non-orthogonal wires) on
-    # 195 nets.
+    # 195 nets.  The wires go after the incremental global route, which
+    # would otherwise take every net for changed and stop on the overflow
+    # that the first route keeps (GRT-0232).
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -100,8 +105,6 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
             incr rerouted
         }
     }
-    global_connect
-    global_route -end_incremental
     utl::info FLW 401 "[llength $changed] instances added or resized, $rerouted nets to route again"
 
     detailed_route \
