@@ -45,8 +45,8 @@ R2    medium    The gain fetch read its macros in half a  Every macro port clock
                 7.8 ns, more than the 4.7 ns left after   two cycles apart, and the first tile column   with window lines at the four-
                 the falling edge.                         of a window line is fetched ahead of the      cycle minimum of stream rule S2.
                                                           line.                                         Sign-off timing of the routed
-                                                                                                        run F2c, which misses setup
-                                                                                                        elsewhere (-1.779 ns); SRAM
+                                                                                                        run F3c, which misses setup
+                                                                                                        elsewhere (-3.284 ns); SRAM
                                                                                                         paths rest on the typical view.
 R3    medium    A COMMIT just before a frame start let    Each active copy loads as the frame's first   The ``commit`` run. New curves,
                 the frame's first pair take the old       pair enters the rank that reads it. The       window and enable are committed
@@ -70,7 +70,7 @@ R6    medium    An asynchronous reset asserted 50 ps      Both resets are synchr
                 addr0 or din0 inside the 0.103 ns setup   asynchronous reset, so a write completes or   stress read-modify-write, every
                 window. The stress word, which has no     is cancelled whole.                           stress word old or new. The sign-
                 parity, was torn silently and for good.                                                 off crossing check, which passes
-                                                                                                        on the final netlist of F2c.
+                                                                                                        on the final netlist of F3c.
 R7    medium    The host wrote curve set A and COMMIT,    COMMIT_PENDING shows the commit, and writes   The ``commit`` run. Writes inside
                 then started set B. The frame start came  to pending registers are refused with         the pending interval are refused,
                 after 20 words of B, so the frame ran on  reg_error until it has loaded (interface      and the committed frame matches
@@ -83,10 +83,10 @@ R8    medium    After a pixel reset the first valid       The edges at which pai
                 origin and the first frame's window was   and 4.2).                                     cycle.
                 misplaced.
 R9    medium    At the slow corner the far sinks lie      Stage-by-stage budget in the plan, section    scripts/check_clock_tree.tcl on
-                about 3.8 mm of route from the south      7.1, with a met4 trunk at double width and    the routed F2c: 6.153 ns and
-                pin. Repeated wire and fixed stages       0.3 ns held for the ECO. The estimate gives   1.853 ns, not met. The scripted
-                reach about 3.5 ns, and replacing         3.25 ns frozen and 3.30 ns after the ECO,     tree: 3.373 ns and 0.570 ns on
-                clkbuf_16 in the ECO could add up to 0.9  since buf_12 is as fast as clkbuf_16 at       placement parasitics (CT3).
+                about 3.8 mm of route from the south      7.1, with a met4 trunk at double width and    the routed F3c: 4.336 ns and
+                pin. Repeated wire and fixed stages       0.3 ns held for the ECO. The estimate gives   1.619 ns, not met. The rebuilt
+                reach about 3.5 ns, and replacing         3.25 ns frozen and 3.30 ns after the ECO,     tree: 3.589 ns and 0.658 ns on
+                clkbuf_16 in the ECO could add up to 0.9  since buf_12 is as fast as clkbuf_16 at       global routes (T6), not met.
                 ns more.                                  these loads. The margin is 0.25 ns, so the
                                                           tree is measured on the first placed run.
 R10   medium    Rank depth at ss left no room. The        The subtraction sits one rank ahead of each   Placed timing per rank at

@@ -51,7 +51,17 @@ CT3    2b7d071  clock tree      -0.157   -1.628   +0.064    --        --        
                                                                                 473 hold buffers
 F3     2b7d071  clock tree      -0.105   -1.111   +0.086    --        --        committed flow, new synthesis and
                                                                                 tree, 517 hold buffers
-F3     2b7d071  global route    -2.473   -83.4    --        551       --        2,108 antenna nets; not routed
+F3     2b7d071  global route    -2.473   -83.4    --        551       --        2,108 antenna nets
+F3b    2b7d071  global route    --       --       --        551       --        antenna repair on global routes;
+                                                                                stopped, NDRs dropped one a round
+F3c    2b7d071  detailed route  --       --       --        --        0         12 iterations, 76 min at 10
+                                                                                threads; 1,967 antenna nets
+F3c    2b7d071  routed repair   -0.431   --       --        --        --        flow's view; reroute stopped with
+                                                                                DRT-1010, not used
+F3c    2b7d071  sign-off        -3.284   -251.3   -0.518    --        --        extracted, func mode; shift hold
+                                                                                -1.031; no routed repair
+T6     2b7d071  global route    -2.243   --       +0.040    --        --        rebuilt pixel tree; 355 hold
+                                                                                buffers; not routed
 =====  =======  ==============  =======  =======  ========  ========  ========  ==================================
 
 2. S1: first synthesis
@@ -508,11 +518,11 @@ and the machine was taken by F2c's sign-off.
 12. F3 routed: routed repair, shift-mode crossing and the bench at power-up
 ===========================================================================
 
-F3c is F3's global route (section 11) routed in detail at 10 threads with
-the flow of commit 629e8a0, from the same database as F3. Its antenna
+F3c is F3's global route (section 11, flow of commit 6dadf31) routed in
+detail at 10 threads with the flow of commit a6bab0f. Its antenna
 rounds were set to none (``ANTENNA_ROUNDS=0``) for this run, because a
-round after routing took 2 h 10 min on F2c and the sign-off run had to
-fit in the same session. The antennas are therefore open on F3c.
+round after routing took 2 h 10 min on F2c, which would have left no time
+for the sign-off run. The antennas are therefore open on F3c.
 
 Antenna repair on the global routes was tried first (run F3b, at 4
 threads). It found 3,192 violations and inserted 1,387 jumpers and 9,447
@@ -589,3 +599,50 @@ or less. T6 adds 1,369 gate copies (3,779 sdlclkp_4) and about 740 clock
 buffers over F3, about 47,900 um2. Its worst data paths on global routes
 (-2.243 ns) are mux4 chains of the gain update behind long nets, not the
 tree. T6 has not been routed.
+
+14. F3c sign-off
+================
+
+The sign-off command ran on F3c's final layout (``signoff run
+signoff/udcc.toml -D results=build/f3c --record``, commit e5b7183, 10
+cores), with a pending list that still gave F2c's rows less those of
+gatesim and rtl. Its verdicts are listed below.
+
+===========  =======  ==============================================================
+Check        Verdict  Figure or cause
+===========  =======  ==============================================================
+bench        pass     16 of 16 items; the runs took 44 s
+gatesim      pass     24 of 24 items, both netlists from random starts
+rtl          pass     7 of 7 items; 220 of 44,106 compare points rest on random
+                      cycles
+equiv        pass     final netlist against the synthesized one
+antenna      open     1,967 nets (no antenna round)
+routing      pass     6 of 6 items
+lvs          pass     10 of 10 items
+slack        open     setup -3.284 ns (666 endpoints); hold -0.518 ns (func, ss),
+                      -1.031 ns (shift, ss, pix_rst_n into its synchronizer)
+electrical   fail     3,876 pins over the 1.5 ns slew limit and 601 over their
+                      capacitance at ss; 12 pins over the slew limit at ff, which
+                      had no row
+clocks       fail     clock-pin slew 205.95 ps against 150 ps at tt (2,084 pins);
+                      port skew passes, so its two rows failed as stale
+crossings    pass     8 of 8 items
+drc          DRC_VERDICT
+===========  =======  ==============================================================
+
+RECORD_LINE
+
+The project's own checks on the same layout (``make checks`` and
+``check_floorplan.py --judge-scan`` with BUILD_DIR=build/f3c) gave an
+insertion delay of 4.336 ns and a skew of 1.619 ns (both fail), hold
+buffers of 0.46% of cell area, no unknown control output after reset on
+the synthesized and final netlists, a flush through all eight chains, and
+45.37% utilization with 8 complete chains of equal length.
+
+Against F2c, the routed tree's skew fell from 1.853 to 1.619 ns and port
+skew now passes, but the insertion delay is 4.336 ns. Its latest sinks
+are the map access port data registers, where the worst hold misses end,
+and its earliest the register file's degamma holding registers. Setup is worse than F2c's
+(-3.284 against -1.779 ns), since F3's placement left longer nets on
+small drivers (an efficiency pending register drives 342 fF against a
+limit of 102.5 fF) and no repair reached the final stage.

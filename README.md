@@ -4,49 +4,49 @@ Chimneyswift-UDCC is the under-display camera color compensator of an OLED displ
 
 ![routed layout](runs/udcc_routed.png)
 
-The picture is the routed block of run F2c (runs/README.rst, section 9), drawn by `make picture-routed` (scripts/layout_picture.py): met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The dense met4 patches lie over the register file.
+The picture is the routed block of run F3c (runs/README.rst, section 14), drawn by `make picture-routed` (scripts/layout_picture.py): met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches only about 3.3 mm east of the core's west edge, so the band's eastern 0.9 mm holds little more than grid straps, and the register file's part of the band is the most crowded.
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13). Unless the row says otherwise, figures come from run F2c routed to the end, the flow of commit e29f750 on the frozen RTL, and from `signoff run signoff/udcc.toml --record` on it at commit 38ccbb9 (runs/signoff.csv). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run F3c, F3's global route (flow of commit 6dadf31) routed to the end with the flow of commit a6bab0f, without an antenna round and without the routed repair (runs/README.rst, sections 12 and 14), and from `signoff run signoff/udcc.toml -D results=build/f3c --record` on it at commit e5b7183 (runs/signoff.csv). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -1.779 ns, 256 endpoints, TNS -90.1 ns with extracted parasitics (not met) | F2c, sign-off |
-| Hold | 50 ps uncertainty, slow and fast corner | func: -0.158 ns (ss), -0.044 ns (ff); shift: -3.50 ns (ss), -1.41 ns (ff) on the reg_clk to pix_clk paths (not met) | F2c, sign-off |
-| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 6.153 ns and 1.853 ns on the routed layout (not met); the scripted tree gives 3.373 ns and 0.570 ns on placement parasitics (run CT3) and 4.189 ns and 1.554 ns on F3's global routes | F2c, `make checks`; CT3; F3 |
+| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -3.284 ns, 666 endpoints, 251.3 ns in all, with extracted parasitics and no routed repair (not met) | F3c, sign-off |
+| Hold | 50 ps uncertainty, slow and fast corner | func: -0.518 ns (ss), -0.244 ns (ff); shift: -1.031 ns (ss) on pix_rst_n into its synchronizer (not met) | F3c, sign-off |
+| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 4.336 ns and 1.619 ns on the routed layout (not met); the rebuilt tree (trial T6) gives 3.589 ns and 0.658 ns on global routes, not yet routed | F3c, `make checks`; T6 |
+| Clock-pin slew | at most 150 ps at tt | 205.95 ps, 2,084 of 14,401 pins over (not met); T6 estimates 128 ps on global-route RC | F3c, sign-off; T6 |
+| Port skew | registers on port paths within 3% of the period or 500 ps of the mean | passes at every corner | F3c, sign-off |
 | Throughput | 160 Mpixel/s sustained | 160 Mpixel/s | bench `workload`, sign-off |
 | Pixel latency | fixed, at most 10 cycles | 10 cycles in all 12 runs | same |
-| Hold buffers | under 8% of cell area | 1.73% | F2c, `make check-hold-buffers` |
-| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F2c, `check_floorplan.py --judge-scan`, `make scan-flush` |
-| Utilization and outline | 45% on a 2:1 rectangle | 45.41% with diodes and hold buffers, core 4,238.0 x 2,118.9 um (aspect 2.0001) | F2c final DEF, `check_floorplan.py` |
-| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check, the kit's DRC deck (SRAM layouts black-boxed, density not checked) and LVS pass; 414 nets still break an antenna rule (not met) | F2c, sign-off |
-| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.03% on VPWR, 0.02% on VGND at 101.8 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | F2c, sign-off |
-| Size | about 37,000 placed cells | 69,070 synthesized cells; 84,888 placed cells and 81,029 taps after the tree | F2b, F2c |
-| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F2c, `make reset-xsim`, `reset-xsim-final` |
-| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL; lines 99.2%, branches 98.2%; mutants pass; 2 of 12 runs fail at gate level from random starts (see Status) | sign-off |
+| Hold buffers | under 8% of cell area | 0.46% | F3c, `make checks` |
+| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F3c, `check_floorplan.py --judge-scan`, `make scan-flush` |
+| Utilization and outline | 45% on a 2:1 rectangle | 45.37%, core 4,238.0 x 2,118.9 um | F3c final DEF, `check_floorplan.py` |
+| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check passes; DRC_LVS_ROW; 1,967 nets break an antenna rule (not met) | F3c, sign-off |
+| Static IR drop | within 3% per rail, 5 mW per active SRAM | IR_ROW | F3c, sign-off |
+| Size | about 37,000 placed cells | 69,056 synthesized cells; 84,888 placed cells and 81,029 taps after the tree in F2b | F3, F2b |
+| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F3c, `make reset-xsim`, `reset-xsim-final` |
+| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 97.79%; mutants 28 of 30 and 18 of 20 | sign-off on F3c |
 
 ## Status
 
 Closed:
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
-- The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes on the frozen RTL, and CI runs it.
-- The flow as make stages from synthesis to GDS and hand-off views. F2c was routed to the end (0 router violations after the antenna round), filled, extracted per corner with the kit's maximum, nominal and minimum rules, and streamed to GDS with the SRAM layouts merged. `signoff run signoff/udcc.toml --record` ran whole on it in both modes at all three corners (SIGNOFF FAIL: 23 checks pass; gatesim, rtl, antenna, slack, clocks and electrical fail; runs/signoff.csv). Every failing item is listed in signoff/pending with its figure; the list was written after that run, which therefore reads FAIL rather than OPEN.
-- Hand-off views of F2c (build folder only, not committed): GDS, abstract LEF and netlist in the RTL's port order, a timing model per corner each written in a session of its own without the ports' driving cells, SPEF per corner, and the resolved SDC of each mode.
+- The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
+- The flow as make stages from synthesis to GDS and hand-off views. F3c was routed to 0 router violations, filled, extracted per corner with the kit's maximum, nominal and minimum rules, and streamed to GDS with the SRAM layouts merged. `signoff run signoff/udcc.toml --record` ran whole on it in both modes at all three corners (VERDICT_ROW; runs/signoff.csv). rtl and gatesim now pass, and the shift-mode crossing misses of F2c are gone. Every failing item is listed in signoff/pending with its figure; the list was written after that run, which therefore reads FAIL rather than OPEN.
+- Hand-off views of F2c (build folder only, not committed): GDS, abstract LEF and netlist in the RTL's port order, a timing model per corner each written in a session of its own without the ports' driving cells, SPEF per corner, and the resolved SDC of each mode. They were not made again for F3c.
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, chain completeness and balance; pin order of the hand-off views.
 
 Open (signoff/pending holds one row for each failing item):
-- Setup is not met: WNS -1.779 ns at ss_100C_1v60 on F2c. The routed repair stage ran on F2c but read no parasitics (OpenRCX's extraction reaches the timer only through a SPEF read back), so it repaired nothing; it now reads a SPEF per corner and repairs slew and capacitance first, but has not run since. The same missing repair leaves 3,982 pins over the 1.5 ns slew limit and 562 over their capacitance limit at the slow corner.
-- Hold is not met in shift mode (-3.50 ns at ss): with both clocks from one source, the reg_clk to pix_clk paths see the 5 ns difference between the two trees. The reg_clk tree has to be delayed to the pixel tree's latency. Functional hold misses by up to 0.158 ns on 3 to 14 endpoints.
-- The clock targets are not met on F2c (6.153 ns, 1.853 ns). The scripted tree (commit 6815468, doc/plan.rst section 7.1.1) meets both on placement parasitics, but F3 shows 52 sinks near 4.2 ns on global routes behind long tip wires, and it has not been routed.
-- 414 nets break an antenna rule after one repair round (1,996 before it). The round inserted 7,741 diodes, and legalizing them made the router start again from 103,185 violations, two thirds of the 3 h 20 min of routing.
-- The rtl check fails on F2c's netlist: synthesis merged a register array's words into one word under other names, and folded registers of equal value. Synthesis now maps arrays per word (commit d023fa8), and the check passes on that netlist (run syn2), but no layout of it has been routed.
-- Gate-level simulation from random starts fails two bench runs on both netlists of F2c and on the syn2 netlist, and the RTL bench fails the same way with `+verilator+rand+reset+2`: the `registers` run expects FETCH_PARITY clear, but gain words that were never written hold random bits and fail their parity when the fetch reads them; the `pixel_reset` run expects tiles 202 to 206 to hold the bench's own initial map value, which only zero-initialized memories give. Both are bench assumptions about the power-up state; the bench has not been changed.
-- F3 (the committed flow with the new synthesis and tree) reaches global routing with 551 gcells of overflow and WNS -2.473 ns on global-route parasitics; it was not routed in detail.
+- Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again (run F3e, ECO_ROW).
+- Shift-mode hold misses by 1.031 ns from pix_rst_n into its synchronizer: the flow repairs hold in the functional mode, where that pin has no hold check.
+- The clock targets are not met on F3c's tree (4.336 ns, 1.619 ns, clock-pin slew 206 ps). The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) is within 0.09 ns of insertion and 0.06 ns of skew on global routes and meets the clock-pin slew there, but it has not been routed, and its gate copies add about 47,900 um2 (about half a point of utilization).
+- 1,967 nets break an antenna rule on F3c, which had no antenna round. One round cost F2c a 2 h 10 min reroute and left 414. Repair on the global routes stopped on the first route's overflow (run F3b).
+- Global routing keeps 551 gcells of overflow, mostly single tracks in the register file's part of the band.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
-- The twelve bench runs take 52 s together in the sign-off run, over the 40 s aim; five case runs spend most of it loading the map through the register port.
-- Weaknesses found by reasoning: the RTL assertions can fire before reset from a start with random bits in their own gating flops; two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read.
+- The twelve bench runs take 44 s together in the sign-off run, over the 40 s aim.
+- Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both.
 
 ## Building and testing
 
