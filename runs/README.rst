@@ -627,10 +627,15 @@ electrical   fail     3,876 pins over the 1.5 ns slew limit and 601 over their
 clocks       fail     clock-pin slew 205.95 ps against 150 ps at tt (2,084 pins);
                       port skew passes, so its two rows failed as stale
 crossings    pass     8 of 8 items
-drc          DRC_VERDICT
+drc          fail     one npc.2 spacing at (3122.86, 665.14) um in the logic; SRAM
+                      layouts black-boxed, density not checked
 ===========  =======  ==============================================================
 
-RECORD_LINE
+The verdict was SIGNOFF FAIL, with 24 checks passing, drc, clocks and
+electrical failing, and antenna and slack open. Power was 107.9 mW and
+the IR drop 0.03% on VPWR and 0.02% on VGND (estimates). The run took
+5,335 s and wrote its figures to runs/signoff.csv. signoff/pending was
+then rewritten from it, with one row for each failing item.
 
 The project's own checks on the same layout (``make checks`` and
 ``check_floorplan.py --judge-scan`` with BUILD_DIR=build/f3c) gave an

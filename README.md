@@ -22,8 +22,8 @@ The targets are those of the block implementation specification, Targets. The de
 | Hold buffers | under 8% of cell area | 0.46% | F3c, `make checks` |
 | Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F3c, `check_floorplan.py --judge-scan`, `make scan-flush` |
 | Utilization and outline | 45% on a 2:1 rectangle | 45.37%, core 4,238.0 x 2,118.9 um | F3c final DEF, `check_floorplan.py` |
-| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check passes; DRC_LVS_ROW; 1,967 nets break an antenna rule (not met) | F3c, sign-off |
-| Static IR drop | within 3% per rail, 5 mW per active SRAM | IR_ROW | F3c, sign-off |
+| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check and LVS pass; the kit's DRC deck (SRAM layouts black-boxed, density not checked) finds one npc.2 spacing in the logic at (3122.86, 665.14) um (not met); 1,967 nets break an antenna rule (not met) | F3c, sign-off |
+| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.03% on VPWR, 0.02% on VGND at 107.9 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | F3c, sign-off |
 | Size | about 37,000 placed cells | 69,056 synthesized cells; 84,888 placed cells and 81,029 taps after the tree in F2b | F3, F2b |
 | Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F3c, `make reset-xsim`, `reset-xsim-final` |
 | Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 97.79%; mutants 28 of 30 and 18 of 20 | sign-off on F3c |
@@ -34,11 +34,12 @@ Closed:
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
-- The flow as make stages from synthesis to GDS and hand-off views. F3c was routed to 0 router violations, filled, extracted per corner with the kit's maximum, nominal and minimum rules, and streamed to GDS with the SRAM layouts merged. `signoff run signoff/udcc.toml --record` ran whole on it in both modes at all three corners (VERDICT_ROW; runs/signoff.csv). rtl and gatesim now pass, and the shift-mode crossing misses of F2c are gone. Every failing item is listed in signoff/pending with its figure; the list was written after that run, which therefore reads FAIL rather than OPEN.
+- The flow as make stages from synthesis to GDS and hand-off views. F3c was routed to 0 router violations, filled, extracted per corner with the kit's maximum, nominal and minimum rules, and streamed to GDS with the SRAM layouts merged. `signoff run signoff/udcc.toml --record` ran whole on it in both modes at all three corners (SIGNOFF FAIL: 24 checks pass; drc, clocks and electrical fail; antenna and slack are open; runs/signoff.csv). rtl and gatesim now pass, and the shift-mode crossing misses of F2c are gone. Every failing item is listed in signoff/pending with its figure; the list was written after that run, which therefore reads FAIL rather than OPEN.
 - Hand-off views of F2c (build folder only, not committed): GDS, abstract LEF and netlist in the RTL's port order, a timing model per corner each written in a session of its own without the ports' driving cells, SPEF per corner, and the resolved SDC of each mode. They were not made again for F3c.
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, chain completeness and balance; pin order of the hand-off views.
 
 Open (signoff/pending holds one row for each failing item):
+- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, not yet traced to its cells.
 - Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again (run F3e, ECO_ROW).
 - Shift-mode hold misses by 1.031 ns from pix_rst_n into its synchronizer: the flow repairs hold in the functional mode, where that pin has no hold check.
 - The clock targets are not met on F3c's tree (4.336 ns, 1.619 ns, clock-pin slew 206 ps). The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) is within 0.09 ns of insertion and 0.06 ns of skew on global routes and meets the clock-pin slew there, but it has not been routed, and its gate copies add about 47,900 um2 (about half a point of utilization).
