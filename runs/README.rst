@@ -627,8 +627,9 @@ electrical   fail     3,876 pins over the 1.5 ns slew limit and 601 over their
 clocks       fail     clock-pin slew 205.95 ps against 150 ps at tt (2,084 pins);
                       port skew passes, so its two rows failed as stale
 crossings    pass     8 of 8 items
-drc          fail     one npc.2 spacing at (3122.86, 665.14) um in the logic; SRAM
-                      layouts black-boxed, density not checked
+drc          fail     one npc.2 spacing at (3122.86, 665.14) um, where a mirrored
+                      and2_0 abuts an a311oi_1; SRAM layouts black-boxed, density
+                      not checked
 ===========  =======  ==============================================================
 
 The verdict was SIGNOFF FAIL, with 24 checks passing, drc, clocks and

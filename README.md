@@ -39,7 +39,7 @@ Closed:
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, chain completeness and balance; pin order of the hand-off views.
 
 Open (signoff/pending holds one row for each failing item):
-- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, not yet traced to its cells.
+- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, where a mirrored and2_0 abuts an a311oi_1. The flow pads only conb_1 against this rule.
 - Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again (run F3e, ECO_ROW).
 - Shift-mode hold misses by 1.031 ns from pix_rst_n into its synchronizer: the flow repairs hold in the functional mode, where that pin has no hold check.
 - The clock targets are not met on F3c's tree (4.336 ns, 1.619 ns, clock-pin slew 206 ps). The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) is within 0.09 ns of insertion and 0.06 ns of skew on global routes and meets the clock-pin slew there, but it has not been routed, and its gate copies add about 47,900 um2 (about half a point of utilization).
