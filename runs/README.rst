@@ -62,6 +62,8 @@ F3c    2b7d071  sign-off        -3.284   -251.3   -0.518    --        --        
                                                                                 -1.031; no routed repair
 T6     2b7d071  global route    -2.243   --       +0.040    --        --        rebuilt pixel tree; 355 hold
                                                                                 buffers; not routed
+F3e    2b7d071  sign-off        -1.316   -22.0    +0.021    --        0         F3c after the routed repair and a
+                                                                                full reroute; partial sign-off
 =====  =======  ==============  =======  =======  ========  ========  ========  ==================================
 
 2. S1: first synthesis
@@ -652,3 +654,41 @@ and its earliest the register file's degamma holding registers. Setup is worse t
 (-3.284 against -1.779 ns), since F3's placement left longer nets on
 small drivers (an efficiency pending register drives 342 fF against a
 limit of 102.5 fF) and no repair reached the final stage.
+
+15. F3e: the routed repair with a full reroute
+==============================================
+
+F3e ran the routed repair of commit a1ef0da on F3c's routed database at
+10 threads, without an antenna round. The repair made the same 1,315
+changes as on F3c. The incremental global route then took the changed
+nets, every signal wire was destroyed, and detailed routing of all 89,316
+nets reached 0 violations after 17 iterations (73,782 after the first) in
+68 min. The final stage and the GDS followed. The sign-off command ran
+only its parasitics, slack, electrical, clocks and antenna checks on it
+(``signoff run signoff/udcc.toml -D results=build/f3e --only
+parasitics,slack,electrical,clocks,antenna``, not recorded), against
+F3c's pending list.
+
+=====================================  ==================  ==================
+Figure                                 F3c                 F3e
+=====================================  ==================  ==================
+setup, func, ss                        -3.284 ns, 666      -1.316 ns, 80
+                                       endpoints           endpoints, 22.0 ns
+                                                           in all
+hold, func, ss / tt / ff               -0.518 / -0.354 /   met at every corner
+                                       -0.244 ns
+hold, shift, ss                        -1.031 ns, 21       -0.995 ns, 1
+                                       endpoints           endpoint (pix_rst_n)
+pins over the slew limit, ss           3,876               124
+pins over their capacitance, ss        601                 36
+antenna nets                           1,967               1,975
+insertion delay and skew (own check)   4.336 / 1.619 ns    4.324 / 1.604 ns
+=====================================  ==================  ==================
+
+The worst setup path of F3e runs from the correction rank's linear value
+into the regamma product rank of lane 1. The remaining slew misses start
+at one net (worst 4.896 ns at its loads), and the capacitance misses at
+buffers that repair added (wire13579, 269 fF against 81.5 fF), which
+a second repair round on extracted parasitics would reach. F3e's pending
+rows were not rewritten, so its three functional hold rows fail as stale
+in that partial run.
