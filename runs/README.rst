@@ -667,7 +667,8 @@ nets reached 0 violations after 17 iterations (73,782 after the first) in
 only its parasitics, slack, electrical, clocks and antenna checks on it
 (``signoff run signoff/udcc.toml -D results=build/f3e --only
 parasitics,slack,electrical,clocks,antenna``, not recorded), against
-F3c's pending list.
+F3c's pending list. It ended SIGNOFF FAIL (slack failing on three stale
+rows; antenna, clocks and electrical open) in 3,008 s.
 
 =====================================  ==================  ==================
 Figure                                 F3c                 F3e
@@ -683,6 +684,9 @@ pins over the slew limit, ss           3,876               124
 pins over their capacitance, ss        601                 36
 antenna nets                           1,967               1,975
 insertion delay and skew (own check)   4.336 / 1.619 ns    4.324 / 1.604 ns
+clock-pin slew at tt                   205.95 ps, 2,084    205.44 ps, 2,137
+                                       pins over           pins over
+port skew                              passes              passes
 =====================================  ==================  ==================
 
 The worst setup path of F3e runs from the correction rank's linear value
