@@ -376,7 +376,7 @@ foreach column $columns column_index {0 1 2 3} {
 # reg_clk, so that none of its buffers moves.  The tree builder is given
 # none of the pix_clk nets, because its root buffer in each tip's region
 # and the level below it took two stages where the region buffer takes one.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 set tree_buffers {}
 foreach net $tree_nets {

@@ -25,7 +25,7 @@ source flow/udcc/scan_chains.tcl
 source flow/udcc/clock_gates.tcl
 global_connect
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -49,6 +49,12 @@ read_constraints $::env(SDC_FILE)
 # mode stays off: in test mode the reset pins drive the reset trees
 # directly, which is timed at the shift rate by sign-off.
 unset_case_analysis [get_ports scan_enable]
+# The shift mode times the reset pins as tester inputs, with hold, where the
+# functional SDC drops hold on them as asynchronous.  Their hold is
+# therefore repaired here too: F3c missed it by 1.031 ns in shift mode on
+# pix_rst_n into its synchronizer, which no repair saw.
+unset_path_exceptions -hold -from [get_ports pix_rst_n]
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -62,7 +68,7 @@ repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_la
 repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
 global_connect
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

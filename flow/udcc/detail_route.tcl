@@ -20,15 +20,8 @@ detailed_route \
     -drc_report_iter_step 10 \
     -verbose 1
 
-# Antennas that the routed wires still break get diodes and a repair route
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    global_connect
-    detailed_route \
-        -output_drc $build_dir/reports/6_2_route_drc.rpt \
-        -droute_end_iter $drt_end_iteration \
-        -verbose 1
-}
+# Antenna diodes go in at the routed repair (eco.tcl), ahead of its full
+# reroute, so that this route is not run a second time for them.
 check_antennas -report_file $build_dir/reports/6_2_antennas.rpt
 
 save_stage 6_2_route

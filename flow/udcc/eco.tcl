@@ -16,6 +16,12 @@ set_layer_settings
 # mode stays off: in test mode the reset pins drive the reset trees
 # directly, which is timed at the shift rate by sign-off.
 unset_case_analysis [get_ports scan_enable]
+# The shift mode times the reset pins as tester inputs, with hold, where the
+# functional SDC drops hold on them as asynchronous.  Their hold is
+# therefore repaired here too: F3c missed it by 1.031 ns in shift mode on
+# pix_rst_n into its synchronizer, which no repair saw.
+unset_path_exceptions -hold -from [get_ports pix_rst_n]
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -49,8 +55,18 @@ utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns,
 
 # Only cells that repair adds or resizes move: the rest are locked around
 # legalisation.
-if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses} {
+set antenna_nets [check_antennas]
+utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
+
+if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
     set block [ord::get_db_block]
+
+    # Diodes for the nets that the routed wires break, placed before the
+    # repair so that the full reroute below routes them too
+    if {$antenna_nets} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin
+        global_connect
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
@@ -80,7 +96,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
             $inst setPlacementStatus LOCKED
         }
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters $npc_padding_masters -left 1 -right 1
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -114,7 +130,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
 
     # Rerouted nets can break the antenna rule again
     for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin
         global_connect
         detailed_route \
             -output_drc $build_dir/reports/6_3_eco_drc.rpt \

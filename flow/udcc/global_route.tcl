@@ -27,7 +27,7 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 
 # Gcells astride the top faces of both macro rows have no capacity on the
 # pin layers, so a few pins there overflow whatever the router does, and

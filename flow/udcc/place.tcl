@@ -91,7 +91,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # conb_1 beside some cells breaks the npc.2 rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -105,7 +105,7 @@ utl::info FLW 130 "[llength $strip_members] instances in the R1 strip, $columns 
 # Wirelength-driven placement.  Each timing-driven pass of this OpenROAD
 # also rebuffers the critical pins (88,000 on this netlist) at about 1,200 a
 # minute, so timing is left to the repair of the placement step.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 global_placement -density $place_density
 foreach item $strip_members {
     [lindex $item 1] setPlacementStatus PLACED

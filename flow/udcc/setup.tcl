@@ -5,7 +5,7 @@
 set design_name udcc
 # Runs repeat exactly at a fixed thread count; THREADS overrides it for
 # side runs only.
-set thread_count 6
+set thread_count 12
 if {[info exists ::env(THREADS)]} {
     set thread_count $::env(THREADS)
 }
@@ -38,9 +38,12 @@ set abc_load_ff     5
 #   placed cells and taps    1,089,800 um2 (run P3)
 #   clock tree, cloned gates
 #   and hold buffers         1,144,400 um2 after the tree
-# with about 36,000 um2 more for the cloned gates of the present tree and
-# the antenna diodes of routing.  This gives a core of about 4,238 x 2,119 um.
-set cell_area_um2      1180000
+# The routed layout of run F3c held 1,228,800 um2 of cells and taps (45.37%
+# on a 4,238.0 x 2,118.9 um core).  The rebuilt pixel tree adds about 47,900
+# um2 of gate copies and buffers (trial T6), and the routed repair and the
+# antenna diodes about 20,000 more, so the core is sized for 1,300,000 um2:
+# about 4,302 x 2,151 um.
+set cell_area_um2      1300000
 set utilization_target 0.448
 set die_margin         10.0
 
@@ -107,6 +110,12 @@ set clock_layers  met3-met4
 # of the band.
 set place_density 0.30
 
+# Cells kept one site from their neighbours at every legalisation, since
+# abutting some others breaks the nitride poly cut spacing (npc.2): conb_1
+# (tie cells), and and2_0, whose cut meets the standard band of an
+# a311oi_1 in the one npc.2 of run F3c.
+set npc_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # Strip along the west edge for R1 and the window and enable copies that
 # load with it, one every second row and 16 um
 set r1_strip_width      150.0
@@ -145,9 +154,15 @@ set grt_layer_adjustments {
 # Overflow fell from 590 after 5 iterations to 425 after 30 (run F1c), at
 # about a minute each, so the route is taken after 10
 set grt_overflow_iterations 10
-# Antenna rounds after detailed routing and after the routed repair, each
-# a repair and a reroute; ANTENNA_ROUNDS overrides it for a run that has to
-# end sooner, and the run record says so
+# Antenna diodes go in on the routed wires of the routed repair stage, ahead
+# of its full reroute, so that one detailed route serves both: a round
+# after detailed routing, with its own reroute, took 2 h 10 min on F2c.
+# The reroute changes the wires that the check reads, so that repair keeps
+# a wider margin than the rounds after the reroute.  ANTENNA_ROUNDS
+# overrides the number of those rounds for a run that has to end sooner,
+# and the run record says so.
+set antenna_eco_margin      50
+set antenna_margin          30
 set antenna_rounds          1
 if {[info exists ::env(ANTENNA_ROUNDS)]} {
     set antenna_rounds $::env(ANTENNA_ROUNDS)
