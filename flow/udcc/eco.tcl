@@ -55,38 +55,16 @@ utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns,
 
 # Only cells that repair adds or resizes move: the rest are locked around
 # legalisation.
-set antenna_nets [check_antennas]
-utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
-
-if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
-    set block [ord::get_db_block]
-
-    # Diodes for the nets that the routed wires break, placed before the
-    # repair so that the full reroute below routes them too
-    if {$antenna_nets} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin
-        global_connect
-    }
-    set before [dict create]
+proc master_by_instance {block} {
+    set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    return $masters
+}
 
-    # Setup repair is bounded to the worst endpoints, so that few cells move
-    # Long routed nets left small drivers with slews of up to 3.8 ns (run
-    # F3 at global route), so drivers are sized and buffered before the
-    # timing repair.
-    global_route -start_incremental
-    if {$slew_misses || $cap_misses} {
-        repair_design -slew_margin 10 -cap_margin 10
-    }
-    if {$setup_slack < $setup_eco_target} {
-        repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
-    }
-    if {$hold_slack < $hold_eco_target} {
-        repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
-    }
-
+proc place_changed_cells {block before} {
+    global npc_padding_masters
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -104,7 +82,53 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         }
     }
     global_connect
+    return $changed
+}
+
+set antenna_nets [check_antennas]
+utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
+
+if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
+    set block [ord::get_db_block]
+
+    # Diodes for the nets that the routed wires break, placed before the
+    # repair so that the full reroute below routes them too
+    if {$antenna_nets} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin
+        global_connect
+    }
+
+    # Setup repair is bounded to the worst endpoints, so that few cells move
+    # Long routed nets left small drivers with slews of up to 3.8 ns (run
+    # F3 at global route), so drivers are sized and buffered before the
+    # timing repair.
+    set before [master_by_instance $block]
+    global_route -start_incremental
+    if {$slew_misses || $cap_misses} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    if {$setup_slack < $setup_eco_target} {
+        repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
+    }
+    if {$hold_slack < $hold_eco_target} {
+        repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
+    }
+    set changed [place_changed_cells $block $before]
     global_route -end_incremental
+
+    # Nets that the repair made have no extracted parasitics, so their new
+    # drivers were sized against their pins alone (F3e: a buffer driving
+    # 269 fF at a slew of 4.9 ns).  Slew and capacitance are repaired again
+    # on placement estimates, since the global routes of nets that gained a
+    # diode do not reach every pin (RSZ-0074).
+    estimate_parasitics -placement
+    set before [master_by_instance $block]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    set changed [concat $changed [place_changed_cells $block $before]]
+    global_route -end_incremental
+    utl::info FLW 403 [format "%d slew and %d capacitance misses on placement estimates" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
     # Every signal wire is routed again from the updated global routes.  On
     # F3c, a reroute of only the nets whose pins changed or moved (3,960)

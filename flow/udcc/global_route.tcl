@@ -29,6 +29,16 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 
+# Only the trunk keeps its double-width rule.  On the first route of the
+# larger core, the router dropped the rule from quarter and spine nets one
+# at a time, each after a full round of overflow iterations (about 8
+# minutes a net), so it is taken off them before routing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^pix_clk_(spine|quarter)} [$net getName]]} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Gcells astride the top faces of both macro rows have no capacity on the
 # pin layers, so a few pins there overflow whatever the router does, and
 # its overflow iterations never end.  The route is taken after a bounded
