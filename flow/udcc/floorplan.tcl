@@ -32,7 +32,10 @@ set row_height 2.72
 set site_width 0.46
 set core_area   [expr {($macro_area + $cell_area_um2) / $utilization_target}]
 set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width  [expr {round(2.0 * $core_height / $site_width) * $site_width}]
+# The width is rounded up: a core a hair under twice its height made global
+# placement take 256 x 256 bins (16.8 x 8.4 um) in place of 512 x 256, and
+# its wire length grew by 9% (run F4).
+set core_width  [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
 utl::info FLW 100 [format "macro area %.0f um2, core %.2f x %.2f um" $macro_area $core_width $core_height]
 
 # The core starts on the site and row grid, the die margin rounded up to it
