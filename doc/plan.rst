@@ -464,8 +464,11 @@ the clock gates, and the tree builder builds only the ``reg_clk`` tree:
    buffer for each column drives the wire to a quarter buffer halfway to
    the column's point, which drives the group buffers of up to 12 tips
    each. Each tip buffer stands at its group's point and drives its region
-   buffer. Trunk, spine and quarter nets are routed at double width and
-   spacing.
+   buffer. The trunk is routed at double width and spacing. Spine and
+   quarter nets carried the same rule up to run F3, but on the larger core
+   of run F4 the global router dropped it from them one net at a time,
+   each after a full round of overflow iterations, so they are routed at
+   single width.
 4. SRAM port tips hang from their column's quarter net, with a feed buffer
    at least every 900 um on the way.
 5. Each tip is brought up to the latest tip's arrival: a tip at least

@@ -696,3 +696,94 @@ buffers that repair added (wire13579, 269 fF against 81.5 fF), which
 a second repair round on extracted parasitics would reach. F3e's pending
 rows were not rewritten, so its three functional hold rows fail as stale
 in that partial run.
+
+16. F4: the committed flow from synthesis with the rebuilt tree
+===============================================================
+
+F4 is the first run of the committed flow from synthesis with the rebuilt
+pixel tree (section 13), made by ``make`` in build/udcc at 12 threads
+(commits 180bfdc and d6063a1). Against F3 it changes the following:
+
+- The core is sized for 1.30 mm2 of cells and taps, for the tree's gate
+  copies and the antenna diodes, which gives a die of 4,323.1 x 2,173.3 um.
+- The flow repairs hold from pix_rst_n and reg_rst_n, which the shift mode
+  times as tester inputs and the functional SDC leaves without hold. F3c
+  missed it by 1.031 ns.
+- and2_0 gets the one-site padding that conb_1 has (npc.2, below).
+- Antenna diodes go in at the routed repair, on the routed wires and ahead
+  of its full reroute, so that no separate antenna reroute follows
+  detailed routing. The repair keeps a 50% ratio margin there.
+- The routed repair sizes the nets that it made once more, on placement
+  estimates. Those nets had no extracted parasitics, which left F3e's
+  buffer wire13579 driving 269 fF.
+- At global route only the trunk keeps the double-width rule.
+
+The changed routed repair was first run on F3c's routed database at 3
+threads and stopped before its reroute (trial ecoant). Its view read
+hold at -0.913 ns where F3c's repair had read -0.502 ns, since the hold
+from pix_rst_n now counts. Antenna repair found 4,356 pin violations at
+the 50% margin (1,967 nets over the rule itself) and inserted 16,320
+diodes, about 40,800 um2. repair_design then sized 1,183 cells and added
+102 buffers, setup repair took the flow's view to -0.429 ns, hold repair
+added 35 buffers and ended at +0.025 ns, and the second repair_design on
+placement estimates added 2 buffers on 9 nets and left one slew miss. A
+first version of that second pass, on global-route estimates, stopped
+with RSZ-0074 on a net whose global route reached only one of its two
+pins.
+
+The npc.2 marker of F3c is a notch. Abutting cells' nitride poly cut
+shapes merge, and the kit's deck checks the merged polygon for spacing. The
+and2_0's cut steps up from the standard band 0.16 um inside its left edge,
+and the a311oi_1's band ends 5 nm higher than the and2_0's at the shared
+edge, so the merged shape holds a 0.16 um notch against the 0.27 um rule.
+All 219 masters of the netlist were reduced to 27 classes of edge profile,
+and every class pair was run through the kit's deck (12,555 placements in
+all). Only and2_0's left edge (against 12 masters) and either edge of
+conb_1 (against 4) make the notch, and one site of padding clears all
+of them.
+
+The first global route was stopped after 30 minutes. The router dropped
+the double-width rule from a quarter net and then from two spine nets,
+each after a full round of ten overflow iterations (about 8 minutes), as
+F3b's incremental route had done. The rule was then taken off the spine
+and quarter nets before routing. The second global route ended after one
+round:
+
+=====================================  ===============  ===============
+Figure                                 T6 (F3 place)    F4
+=====================================  ===============  ===============
+global placement bins                  512 x 256        256 x 256
+global placement HPWL                  --               6.996 m
+routing demand                         1,282,918        1,468,593
+total wire length                      11.15 m          12.63 m
+overflow                               515              7,302
+WNS, TNS on global routes              -2.243, -114.2   -2.577, -143.9
+antenna nets on global routes          --               2,349
+=====================================  ===============  ===============
+
+Nearly nine tenths of the overflow (6,382 of 7,211 in the congestion
+report) lies in a column from x = 1,750 to 2,250 um, which holds the
+western part of the red stress macros, both rows, and the band between
+them. Most of it is horizontal, on met1 and met3.
+
+The global placement chose 256 x 256 bins (16.8 x 8.4 um) on F4's core,
+where it had chosen 512 x 256 (8.3 um square) on F3's. The core widths
+differ in the last site: F3's core is 4,237.98 x 2,118.88 um (2.0001 times
+as wide as tall) and F4's 4,302.84 x 2,151.52 um (1.9999), because the
+floorplan rounded twice the height to the nearest site. Global placement
+alone, run again at 3 threads on the same netlist, gave:
+
+=====================================  ==========  ===========  ============
+Core                                   bins        HPWL         Note
+=====================================  ==========  ===========  ============
+F3's, 4,237.98 x 2,118.88 um           512 x 256   6.382 m
+F4's, 4,302.84 x 2,151.52 um           256 x 256   6.996 m      run F4
+F4's, width rounded up to 4,303.30 um  512 x 256   6.389 m
+F4's, ``-bin_grid_count 512``          512 x 512   --           diverged
+=====================================  ==========  ===========  ============
+
+The floorplan now rounds the width up (commit 0f8e56d). F4's detailed
+route was left running beside the corrected run: it had 103,129
+violations after its first pass, 14,735 after the third optimization
+iteration and 753 after the eleventh, at 7 to 9 minutes an iteration on about three threads' worth of work
+in the congested column, so it was not taken on to the routed repair.

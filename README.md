@@ -39,11 +39,11 @@ Closed:
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, chain completeness and balance; pin order of the hand-off views.
 
 Open (signoff/pending holds one row for each failing item):
-- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, where a mirrored and2_0 abuts an a311oi_1. The flow pads only conb_1 against this rule.
+- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, where a mirrored and2_0 abuts an a311oi_1. It is a notch in the merged nitride poly cut of the two cells. Every edge-profile pair of the netlist's 219 masters was run through the kit's deck, and only and2_0's left edge and conb_1 make such a notch, so the flow now pads and2_0 as it pads conb_1 (commit 180bfdc). No routed layout with the padding has been checked yet.
 - Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again. On F3c's routed database (run F3e, 68 min of routing, checked by `signoff run --only parasitics,slack,electrical,clocks,antenna`, not recorded) setup came to -1.316 ns on 80 endpoints, functional hold was met at every corner, and 124 pins stayed over the slew limit and 36 over their capacitance at ss. A second repair round and an antenna round have not run.
-- Shift-mode hold misses by 1.031 ns (0.995 ns on F3e, the only endpoint there) from pix_rst_n into its synchronizer: the flow repairs hold in the functional mode, where that pin has no hold check.
+- Shift-mode hold misses by 1.031 ns (0.995 ns on F3e, the only endpoint there) from pix_rst_n into its synchronizer. The flow now repairs hold from both reset pins after the tree and in the routed repair (commit 180bfdc), but no routed layout of that flow has been signed off.
 - The clock targets are not met on F3c's tree (4.336 ns, 1.619 ns, clock-pin slew 206 ps). The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) is within 0.09 ns of insertion and 0.06 ns of skew on global routes and meets the clock-pin slew there, but it has not been routed, and its gate copies add about 47,900 um2 (about half a point of utilization).
-- 1,967 nets break an antenna rule on F3c, which had no antenna round. One round cost F2c a 2 h 10 min reroute and left 414. Repair on the global routes stopped on the first route's overflow (run F3b).
+- 1,967 nets break an antenna rule on F3c, which had no antenna round. One round cost F2c a 2 h 10 min reroute and left 414. Repair on the global routes stopped on the first route's overflow (run F3b). The diodes now go in at the routed repair, ahead of its full reroute. On F3c's routed database that step inserted 16,320 diodes for 1,967 nets at a 50% ratio margin (trial ecoant, stopped before the reroute), so the reroute that follows has not been measured.
 - Global routing keeps 551 gcells of overflow, mostly single tracks in the register file's part of the band.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 44 s together in the sign-off run, over the 40 s aim.
