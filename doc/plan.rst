@@ -136,9 +136,12 @@ The measured area replaces the estimate. The trial netlist of 69,362 cells
 synthesizes to 0.79 mm2 of standard cells. Sized for A_c = 1.04 mm2, its
 placed cells and taps came to 1.090 mm2 (45.32%, run P3), and with the
 clock tree and hold buffers to 1.144 mm2 (46.0%, run F1a). The flow now
-sizes the core for A_c = 1.18 mm2 at u = 0.448, which gives a core of
-4,238.0 x 2,118.9 um and a die of 4,258.2 x 2,140.6 um. Section 13 gives
-the figures of the frozen RTL on this outline.
+sizes the core for A_c = 1.30 mm2 at u = 0.448, which gives a core of
+4,303.30 x 2,151.52 um and a die of 4,323.5 x 2,173.3 um. The width is
+rounded up to the site grid: a core a hair narrower than twice its height
+made global placement choose bins twice as wide as tall, and its wire
+length grew by 9% (run F4). Section 13 gives the figures of the frozen RTL
+on this outline.
 
 The utilization band is 44.5% to 45.5%. At the estimated outline this admits
 0.562 to 0.638 mm2 of cells and taps. The frozen design sits near 44.8%
@@ -655,29 +658,32 @@ the locked cell setting of 74,000, and the outline follows the measured area
 The RTL is frozen at commit 2b7d071, whose ranks were shortened after the
 placed trial run P3. After freeze, an RTL change needs a reason from a
 report, a review or a failing test. The table gives the measured size of
-the frozen RTL on the present outline (run F2b of the run record, after the
-clock tree and hold repair).
+the frozen RTL on the present outline (run F4b of the run record, after
+the clock tree and hold repair).
 
 ==========================================  ==============  ==================
 Quantity                                    Value           Source
 ==========================================  ==============  ==================
-synthesized cells                           69,070          Yosys, run F2b
-registers                                   14,400          Yosys, run F2b
-placed cells after the tree, taps aside     84,888          DEF, run F2b
-taps                                        81,029          DEF, run F2b
-standard cells and taps                     1.191 mm2       OpenROAD, run F2b
-core                                        4,238.0 x       formula, A_c =
-                                            2,118.9 um      1.18 mm2
-utilization                                 44.95%          OpenROAD, run F2b
+synthesized cells                           69,056          Yosys, run F4b
+registers                                   14,401          OpenROAD, run F4b
+placed cells after the tree, taps aside     88,629          OpenROAD, run F4b
+taps                                        84,902          OpenROAD, run F4b
+standard cells and taps                     1.295 mm2       OpenROAD, run F4b
+core                                        4,303.30 x      formula, A_c =
+                                            2,151.52 um     1.30 mm2
+utilization                                 44.72%          OpenROAD, run F4b
 ==========================================  ==============  ==================
 
-The frozen outline is the present one, a 2:1 core sized for A_c = 1.18 mm2
-at u = 0.448. The frozen design lands at 44.95% rather than 44.8% because
-the cloned clock gates and hold buffers came to more than the estimate.
-That leaves 0.55 points (49,000 um2) below the band's upper edge for the
-ECO, against the 13,000 to 38,000 um2 that section 10 estimates for the
-mux4 replacements. Routing adds its antenna diodes on top (1,685 nets with
-violations at global route in F2b), which the routed run must measure.
+The frozen outline is the present one, a 2:1 core sized for A_c = 1.30 mm2
+at u = 0.448. It was first sized for 1.18 mm2, on which the frozen design
+came to 44.95% after the tree (run F2b) and its routed layout to 45.37%
+(run F3c). The rebuilt pixel tree then added about 47,900 um2 of gate
+copies and buffers, and the antenna diodes of the routed repair add about
+40,800 um2 more (16,320 diodes in trial ecoant of the run record), which
+would have taken the block over the band. On the present outline the
+design lands at 44.72% after the tree, and the diodes and the routed
+repair are expected to take it to about 45.2%. The core's width is
+rounded up to at least twice its height (section 4.1).
 
 Two changes followed the freeze, each with its reason, and neither changes
 the logic of the frozen RTL:
