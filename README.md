@@ -4,24 +4,24 @@ Chimneyswift-UDCC is the under-display camera color compensator of an OLED displ
 
 ![routed layout](runs/udcc_routed.png)
 
-The picture is the routed block of run F3c (runs/README.rst, section 14), drawn by `make picture-routed` (scripts/layout_picture.py): met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches only about 3.3 mm east of the core's west edge, so the band's eastern 0.9 mm holds little more than grid straps, and the register file's part of the band is the most crowded.
+The picture is the routed block of run F4br (runs/README.rst, section 16: F4b's detailed route taken to its final stage without the routed repair), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches only about 3 mm east of the core's west edge, so the band's eastern 1.2 mm holds little more than grid straps.
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run F3c, F3's global route (flow of commit 6dadf31) routed to the end with the flow of commit a6bab0f, without an antenna round and without the routed repair (runs/README.rst, sections 12 and 14), and from `signoff run signoff/udcc.toml -D results=build/f3c --record` on it at commit e5b7183 (runs/signoff.csv). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run F3c, F3's global route (flow of commit 6dadf31) routed to the end with the flow of commit a6bab0f, without an antenna round and without the routed repair (runs/README.rst, sections 12 and 14), and from `signoff run signoff/udcc.toml -D results=build/f3c --record` on it at commit e5b7183 (runs/signoff.csv). Rows that name F4b come from the committed flow of commit 0f8e56d, built by `make` to detailed routing (0 router violations) and taken to its final stage and GDS without the routed repair, which has not run on it (runs/README.rst, section 16); the sign-off command has not run on F4b. Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -3.284 ns, 666 endpoints, 251.3 ns in all, with extracted parasitics and no routed repair (not met) | F3c, sign-off |
 | Hold | 50 ps uncertainty, slow and fast corner | func: -0.518 ns (ss), -0.244 ns (ff); shift: -1.031 ns (ss) on pix_rst_n into its synchronizer (not met) | F3c, sign-off |
-| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 4.336 ns and 1.619 ns on the routed layout (not met); the rebuilt tree (trial T6) gives 3.589 ns and 0.658 ns on global routes, not yet routed | F3c, `make checks`; T6 |
-| Clock-pin slew | at most 150 ps at tt | 205.95 ps, 2,084 of 14,401 pins over (not met); T6 estimates 128 ps on global-route RC | F3c, sign-off; T6 |
+| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 4.431 ns and 0.795 ns with the rebuilt tree on the routed layout before the routed repair (not met); F3c's tree gave 4.336 ns and 1.619 ns | F4b, `make check-clock-tree`; F3c |
+| Clock-pin slew | at most 150 ps at tt | 205.95 ps, 2,084 of 14,401 pins over (not met); the rebuilt tree on F4br gives 184.8 ps, 151 of 18,205 clock input pins over, read in a side session with OpenSTA, not by the sign-off command (not met) | F3c, sign-off; F4br |
 | Port skew | registers on port paths within 3% of the period or 500 ps of the mean | passes at every corner | F3c, sign-off |
 | Throughput | 160 Mpixel/s sustained | 160 Mpixel/s | bench `workload`, sign-off |
 | Pixel latency | fixed, at most 10 cycles | 10 cycles in all 12 runs | same |
 | Hold buffers | under 8% of cell area | 0.46% | F3c, `make checks` |
 | Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F3c, `check_floorplan.py --judge-scan`, `make scan-flush` |
-| Utilization and outline | 45% on a 2:1 rectangle | 45.37%, core 4,238.0 x 2,118.9 um | F3c final DEF, `check_floorplan.py` |
+| Utilization and outline | 45% on a 2:1 rectangle | 44.72%, core 4,303.30 x 2,151.52 um (aspect 2.0001), before the routed repair and its diodes; F3c: 45.37% | F4b final DEF, `check_floorplan.py --judge-scan` |
 | Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check and LVS pass; the kit's DRC deck (SRAM layouts black-boxed, density not checked) finds one npc.2 spacing in the logic at (3122.86, 665.14) um (not met); 1,967 nets break an antenna rule (not met) | F3c, sign-off |
 | Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.03% on VPWR, 0.02% on VGND at 107.9 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | F3c, sign-off |
 | Size | about 37,000 placed cells | 69,056 synthesized cells; 84,888 placed cells and 81,029 taps after the tree in F2b | F3, F2b |
@@ -40,11 +40,11 @@ Closed:
 
 Open (signoff/pending holds one row for each failing item):
 - DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, where a mirrored and2_0 abuts an a311oi_1. It is a notch in the merged nitride poly cut of the two cells. Every edge-profile pair of the netlist's 219 masters was run through the kit's deck, and only and2_0's left edge and conb_1 make such a notch, so the flow now pads and2_0 as it pads conb_1 (commit 180bfdc). No routed layout with the padding has been checked yet.
-- Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again. On F3c's routed database (run F3e, 68 min of routing, checked by `signoff run --only parasitics,slack,electrical,clocks,antenna`, not recorded) setup came to -1.316 ns on 80 endpoints, functional hold was met at every corner, and 124 pins stayed over the slew limit and 36 over their capacitance at ss. A second repair round and an antenna round have not run.
+- Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again. On F3c's routed database (run F3e, 68 min of routing, checked by `signoff run --only parasitics,slack,electrical,clocks,antenna`, not recorded) setup came to -1.316 ns on 80 endpoints, functional hold was met at every corner, and 124 pins stayed over the slew limit and 36 over their capacitance at ss. F3e's capacitance misses start at buffers that the repair itself added, whose nets had no extracted parasitics. The stage now sizes those nets once more on placement estimates (commit d6063a1); the routed layout of that stage has not been made.
 - Shift-mode hold misses by 1.031 ns (0.995 ns on F3e, the only endpoint there) from pix_rst_n into its synchronizer. The flow now repairs hold from both reset pins after the tree and in the routed repair (commit 180bfdc), but no routed layout of that flow has been signed off.
-- The clock targets are not met on F3c's tree (4.336 ns, 1.619 ns, clock-pin slew 206 ps). The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) is within 0.09 ns of insertion and 0.06 ns of skew on global routes and meets the clock-pin slew there, but it has not been routed, and its gate copies add about 47,900 um2 (about half a point of utilization).
+- The clock targets are not met. The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) routed in F4b gives 4.431 ns of insertion delay and 0.795 ns of skew at ss (F3c's tree: 4.336 ns and 1.619 ns) and 184.8 ps of clock-pin slew at tt. On global routes of F3's placement it had been estimated at 3.589 ns and 0.658 ns (trial T6), so routed wires add about 0.8 ns that the tips were not balanced for.
 - 1,967 nets break an antenna rule on F3c, which had no antenna round. One round cost F2c a 2 h 10 min reroute and left 414. Repair on the global routes stopped on the first route's overflow (run F3b). The diodes now go in at the routed repair, ahead of its full reroute. On F3c's routed database that step inserted 16,320 diodes for 1,967 nets at a 50% ratio margin (trial ecoant, stopped before the reroute), so the reroute that follows has not been measured.
-- Global routing keeps 551 gcells of overflow, mostly single tracks in the register file's part of the band.
+- Global routing keeps overflow: 551 gcells on F3, 423 on F4b. F4, the first run of the flow from synthesis on the larger core, overflowed by 7,302 because its core came out a hair under twice its height and global placement took bins twice as wide as tall (9% more wire). The width is now rounded up (commit 0f8e56d), and F4b, the same flow with that fix, reached global route with the overflow above and WNS -1.653 ns (runs/README.rst, section 16). F4b's routed repair, final stage and sign-off have not run.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 44 s together in the sign-off run, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both.
