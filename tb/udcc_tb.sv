@@ -1940,6 +1940,19 @@ module udcc_tb;
             write_register(STATUS, 32'h1 << FETCH_PARITY);
         expect_register(STATUS, 32'h0);
 
+        // With no frame running, a write of tile (0, 0) is read once more
+        // and then the fetch reads nothing. A planted parity error must
+        // therefore set FETCH_PARITY, and a clear must then hold.
+        word = gain_word(5000, 12, 3000, -7, 4500, 3) ^ (64'h1 << 63);
+        write_register(MAP_SELECT, 32'h1 << RAW_PARITY);
+        write_register(MAP_TILE, 32'h0);
+        write_register(MAP_DATA, word[31:0]);
+        write_register(MAP_DATA, word[63:32]);
+        expect_register(STATUS, 32'h1 << FETCH_PARITY);
+        write_register(STATUS, 32'h1 << FETCH_PARITY);
+        expect_register(STATUS, 32'h0);
+        write_register(MAP_SELECT, 32'h0);
+
         // pending registers: written bits read back, others read 0
         for (int round = 0; round < 2; round++)
             for (int a = 16'h0010; a <= 16'h0020; a++)
