@@ -122,6 +122,7 @@ module udcc_tb;
     bit reg_test_sample [64];
 
     initial begin
+        $timeformat(-9, 3, "", 0);
         pix_clk = 1'b0;
         reg_clk = 1'b0;
         if (!$value$plusargs("period_ns=%f", pix_period))
