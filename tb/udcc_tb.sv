@@ -1914,6 +1914,7 @@ module udcc_tb;
         int parity_tile;
         logic [63:0] word;
         logic [63:0] words[];
+        logic [31:0] pattern [16'h0010:16'h0020];
         bit error;
         bit acknowledged;
 
@@ -1954,11 +1955,15 @@ module udcc_tb;
         expect_register(STATUS, 32'h0);
         write_register(MAP_SELECT, 32'h0);
 
-        // pending registers: written bits read back, others read 0
+        // pending registers: written bits read back, others read 0. The
+        // second round writes the complement, so that every bit is seen at
+        // both values whatever the seed.
+        for (int a = 16'h0010; a <= 16'h0020; a++)
+            pattern[a] = rng.next();
         for (int round = 0; round < 2; round++)
             for (int a = 16'h0010; a <= 16'h0020; a++)
                 if (is_control_pending(16'(a))) begin
-                    write_register(16'(a), rng.next());
+                    write_register(16'(a), round == 0 ? pattern[a] : ~pattern[a]);
                     read_register(16'(a), value);
                 end
         for (int curve = 0; curve < 3; curve++)
