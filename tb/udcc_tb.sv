@@ -2367,6 +2367,186 @@ module udcc_tb;
     endtask
 
     // ========================================================================
+    // Test: registers, shared map ports
+    // ========================================================================
+
+    // These checks draw from a generator of their own, so that the
+    // registers run before them keeps its stimulus.
+    random_source port_rng;
+
+    localparam int PORT_COLUMN = 9;
+
+    // Gain writes during a plain frame, each to tile column 9 of the even
+    // tile row that the fetch reads in the current line, and each with a
+    // new word that is read back at once. One round takes five transfers, a
+    // whole number of reg_clk cycles, against lines of 67 pix_clk cycles, so
+    // the writes move through the cycles of the line and some meet the
+    // fetch read of that column.
+    task automatic conflict_frame();
+        logic [63:0] word;
+        bit          written [16];
+        int          row;
+        int          tile;
+        int          writes;
+        logic [31:0] value;
+
+        foreach (written[i])
+            written[i] = 1'b0;
+        write_register(MAP_SELECT, 32'(MAP_GAIN));
+        push_frame(64, legal_lines(), 3, MODE_MODEL, 90);
+        push_idle(20);
+        while (!tag_edge.exists(90))
+            @(negedge pix_clk);
+
+        writes = 0;
+        while (position_line < 122) begin
+            row  = 2 * ((position_line + 2) / 8);
+            tile = row * 32 + PORT_COLUMN;
+            written[row / 2]    = 1'b1;
+            gain_volatile[tile] = 1'b1;
+            word = gain_word(port_rng.range(2048, 8191), port_rng.range(-64, 63), port_rng.range(2048, 8191),
+                             port_rng.range(-64, 63), port_rng.range(2048, 8191), port_rng.range(-64, 63));
+            write_register(MAP_TILE, 32'(tile));
+            write_register(MAP_DATA, word[31:0]);
+            write_register(MAP_DATA, word[63:32]);
+            writes++;
+            context_text = $sformatf("tile %0d read after gain write %0d in a frame that reads its column", tile,
+                                     writes);
+            write_register(MAP_TILE, 32'(tile));
+            read_register(MAP_DATA, value);
+            context_text = "";
+        end
+        wait_flight_empty();
+        for (int i = 0; i < 16; i++)
+            if (written[i])
+                gain_volatile[2 * i * 32 + PORT_COLUMN] = 1'b0;
+    endtask
+
+    // Stress frame over the window at the origin, with an update that lowers
+    // the red gain of tile 0 past zero. At window line 21 the accumulation
+    // writes tile row 5 on the macros of odd rows, and a register read of a
+    // tile of row 3 must wait for a free pair of cycles. Row 3 is final by
+    // then, so the read returns the word after the frame's updates.
+    task automatic stress_port_frame();
+        logic [63:0] gain_before;
+        logic [63:0] gain_after;
+        logic [31:0] value;
+        logic [31:0] status;
+        int          offsets [3];
+        int          tile;
+        int          plain_cycles;
+        int          transfer_count;
+        int          raise_edge;
+        bit          answered;
+
+        // tile 0: red gain 100 below GAIN_STEP 255, green and blue at 0
+        foreach (offsets[i])
+            offsets[i] = port_rng.range(-64, 63);
+        gain_before = gain_word(100, offsets[0], 0, offsets[1], 0, offsets[2]);
+        gain_after  = gain_word(0, offsets[0], 0, offsets[1], 0, offsets[2]);
+        write_register(MAP_SELECT, 32'(MAP_GAIN));
+        write_register(MAP_TILE, 32'h0);
+        write_register(MAP_DATA, gain_before[31:0]);
+        write_register(MAP_DATA, gain_before[63:32]);
+
+        // STRESS_SHIFT 31 leaves s at 0 or 1, so red takes e = 16383 from
+        // knots 0 and 1 whatever the stress, and p = 200 against a match of 0
+        write_register(knot_address(2, 0, 0), 32'd16383);
+        write_register(knot_address(2, 0, 1), 32'd16383);
+        stress_weight           = '{port_rng.range(1, 255), port_rng.range(1, 255), port_rng.range(1, 255)};
+        stress_accumulate_shift = port_rng.range(0, 4);
+        write_register(ACTIVE_LINES, 32'd128);
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(AGING_WEIGHT, 32'(stress_weight[0] | stress_weight[1] << 8 | stress_weight[2] << 16));
+        write_register(ACCUMULATE_SHIFT, 32'(stress_accumulate_shift));
+        write_register(STRESS_SHIFT, 32'd31);
+        write_register(GAIN_STEP, 32'd255);
+        write_register(MATCH_RED, 32'd0);
+        write_register(MATCH_GREEN, 32'd0);
+        write_register(MATCH_BLUE, 32'd0);
+        commit();
+
+        // red stress word of the tile, and the time of a read that waits
+        // for nothing
+        tile = 3 * 32 + port_rng.below(32);
+        write_register(MAP_SELECT, 32'(MAP_STRESS_RED));
+        write_register(MAP_TILE, 32'(tile));
+        write_register(MAP_DATA, port_rng.next() >> 4);
+        write_register(MAP_TILE, 32'(tile));
+        read_register(MAP_DATA, value);
+        plain_cycles = host_ack_cycles;
+        write_register(MAP_TILE, 32'(tile));
+
+        stress_model = 1'b1;
+        push_frame(64, legal_lines(), 3, MODE_MODEL, 91);
+        push_idle(20);
+        while (!tag_edge.exists(91))
+            @(negedge pix_clk);
+        while (position_line < 21)
+            @(negedge pix_clk);
+        context_text = $sformatf("red stress of tile %0d read at window line 21 of a stress frame", tile);
+        if (!stress_known[0][tile])
+            fail("no model of the word");
+        // The wait adds at most 80 pix_clk cycles, 20 reg_clk cycles and
+        // one more for the acknowledge synchronizer.
+        answered       = 1'b0;
+        transfer_count = transfers;
+        fork
+            begin
+                read_register(MAP_DATA, value);
+                answered = 1'b1;
+            end
+            begin
+                wait (transfers > transfer_count);
+                raise_edge = host_raise_edge;
+                while (!answered && reg_edges - raise_edge <= plain_cycles + 21)
+                    @(negedge reg_clk);
+                if (!answered)
+                    fail($sformatf("no answer within %0d reg_clk cycles, %0d without a wait", plain_cycles + 21,
+                                   plain_cycles));
+            end
+        join
+        context_text = "";
+        wait_stream_empty();
+        stress_model = 1'b0;
+
+        // A pixel reset stops the update once tile 0, at most 10 cycles
+        // long, is done. The other tiles may have changed.
+        read_status(status);
+        for (int i = 0; i < 50 && !status[UPDATE_RUNNING]; i++)
+            read_status(status);
+        if (!status[UPDATE_RUNNING])
+            fail($sformatf("no gain update seen after a stress frame (STATUS %h)", status));
+        pix_cycles(10);
+        cut_frame();
+        for (int i = 1; i < TILES; i++)
+            gain_known[i] = 1'b0;
+        gain_map[0] = gain_after;
+        context_text = "tile 0 after an update that lowers red gain 100 by GAIN_STEP 255";
+        write_register(MAP_SELECT, 32'(MAP_GAIN));
+        write_register(MAP_TILE, 32'h0);
+        read_register(MAP_DATA, value);
+        read_register(MAP_DATA, value);
+        context_text = "";
+        forget_stress();
+    endtask
+
+    task automatic test_map_ports();
+        port_rng = new(seed + 1000);
+
+        // The test-mode reset left the fetch without its read of tile
+        // (0, 0), so a functional pixel reset comes first.
+        pixel_reset(reset_cycles());
+        settle_after_pixel_reset();
+        write_register(WINDOW_X, 32'h0);
+        write_register(WINDOW_Y, 32'h0);
+        write_register(CONTROL, 32'd1);
+        commit();
+        conflict_frame();
+        stress_port_frame();
+    endtask
+
+    // ========================================================================
     // Test: pixel reset
     // ========================================================================
 
@@ -3156,7 +3336,10 @@ module udcc_tb;
             end
             "stress":        test_case("stress");
             "gain_accuracy": test_case("gain_accuracy");
-            "registers":     test_registers();
+            "registers": begin
+                test_registers();
+                test_map_ports();
+            end
             "pixel_reset":   test_pixel_reset();
             "frame_start":   test_frame_start();
             "register_reset": test_register_reset();
