@@ -2841,6 +2841,12 @@ module udcc_tb;
         end
 
         // --- pixel reset in each cycle of a write and a read transfer, with traffic
+        // The bridge drops a forwarded request within three reg_clk cycles of
+        // the pixel logic entering reset, and the responder sees it low two
+        // pix_clk cycles later, 14 cycles in all. A reset of the minimum
+        // 200 ns holds the logic for 16, so the responder never leaves reset
+        // with the request still high, and no sweep here reaches its wait
+        // for a low request.
         background_line_pairs  = 68;
         background_frame_lines = 128;
         start_background();
