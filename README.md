@@ -4,29 +4,32 @@ Chimneyswift-UDCC is the under-display camera color compensator of an OLED displ
 
 ![routed layout](runs/udcc_routed.png)
 
-The picture is the routed block of run F4br (runs/README.rst, section 16: F4b's detailed route taken to its final stage without the routed repair), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches only about 3 mm east of the core's west edge, so the band's eastern 1.2 mm holds little more than grid straps.
+The picture is the routed block of run F4br (runs/README.rst, sections 16 and 18: F4b's detailed route taken to its final stage without the routed repair), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches only about 3 mm east of the core's west edge, so the band's eastern 1.2 mm holds little more than grid straps.
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run F3c, F3's global route (flow of commit 6dadf31) routed to the end with the flow of commit a6bab0f, without an antenna round and without the routed repair (runs/README.rst, sections 12 and 14), and from `signoff run signoff/udcc.toml -D results=build/f3c --record` on it at commit e5b7183 (runs/signoff.csv). Rows that name F4b come from the committed flow of commit 0f8e56d, built by `make` to detailed routing (0 router violations) and taken to its final stage and GDS without the routed repair, which has not run on it (runs/README.rst, section 16); the sign-off command has not run on F4b. Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run F4br and from `signoff run signoff/udcc.toml -D results=build/f4br --record` on it at commit 9e6c1f5 (runs/signoff.csv, runs/signoff_f4br.txt). F4br is F4b, the committed flow of commit 0f8e56d built by `make` to detailed routing (0 router violations), taken to its final stage and GDS without the routed repair (runs/README.rst, sections 16 to 18). The routed repair ran on F4b but its reroute did not converge (run F4be), so no repaired layout exists. Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -3.284 ns, 666 endpoints, 251.3 ns in all, with extracted parasitics and no routed repair (not met) | F3c, sign-off |
-| Hold | 50 ps uncertainty, slow and fast corner | func: -0.518 ns (ss), -0.244 ns (ff); shift: -1.031 ns (ss) on pix_rst_n into its synchronizer (not met) | F3c, sign-off |
-| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 4.431 ns and 0.795 ns with the rebuilt tree on the routed layout before the routed repair (not met); F3c's tree gave 4.336 ns and 1.619 ns | F4b, `make check-clock-tree`; F3c |
-| Clock-pin slew | at most 150 ps at tt | 205.95 ps, 2,084 of 14,401 pins over (not met); the rebuilt tree on F4br gives 184.8 ps, 151 of 18,205 clock input pins over, read in a side session with OpenSTA, not by the sign-off command (not met) | F3c, sign-off; F4br |
-| Port skew | registers on port paths within 3% of the period or 500 ps of the mean | passes at every corner | F3c, sign-off |
+| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -3.435 ns, 212 endpoints, 98.99 ns in all, with extracted parasitics and no routed repair (not met); met at tt (+1.818 ns) and ff (+2.615 ns) | F4br, sign-off |
+| Hold | 50 ps uncertainty, slow and fast corner | met in both modes at every corner, worst +0.011 ns at ff | F4br, sign-off |
+| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 4.431 ns and 0.795 ns at ss on the routed layout (not met); 1.585 ns and 0.266 ns at ff | F4br, `make check-clock-tree` |
+| Clock-pin slew | at most 150 ps at tt | 121.22 ps over the 14,401 register clock pins | F4br, sign-off |
+| Port skew | registers on port paths within 3% of the period or 500 ps of the mean | 0.398 ns at ss on pix_clk, passes at every corner | F4br, sign-off |
 | Throughput | 160 Mpixel/s sustained | 160 Mpixel/s | bench `workload`, sign-off |
 | Pixel latency | fixed, at most 10 cycles | 10 cycles in all 12 runs | same |
-| Hold buffers | under 8% of cell area | 0.46% | F3c, `make checks` |
-| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F3c, `check_floorplan.py --judge-scan`, `make scan-flush` |
-| Utilization and outline | 45% on a 2:1 rectangle | 44.72%, core 4,303.30 x 2,151.52 um (aspect 2.0001), before the routed repair and its diodes; F3c: 45.37% | F4b final DEF, `check_floorplan.py --judge-scan` |
-| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing check and LVS pass; the kit's DRC deck (SRAM layouts black-boxed, density not checked) finds one npc.2 spacing in the logic at (3122.86, 665.14) um (not met); 1,967 nets break an antenna rule (not met) | F3c, sign-off |
-| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.03% on VPWR, 0.02% on VGND at 107.9 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | F3c, sign-off |
-| Size | about 37,000 placed cells | 69,056 synthesized cells; 84,888 placed cells and 81,029 taps after the tree in F2b | F3, F2b |
-| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F3c, `make reset-xsim`, `reset-xsim-final` |
-| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 97.79%; mutants 28 of 30 and 18 of 20 | sign-off on F3c |
+| Hold buffers | under 8% of cell area | 0.49% | F4br, `make checks` |
+| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%, one lockup latch; flush pattern and complement through all 8 on the final netlist | F4br, `check_floorplan.py --judge-scan`, `make scan-flush` |
+| Utilization and outline | 45% on a 2:1 rectangle | 44.72%, core 4,303.30 x 2,151.52 um (aspect 2.0001), without the routed repair's cells and diodes | F4br, `check_floorplan.py --judge-scan`, sign-off |
+| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS and the kit's DRC deck pass (SRAM layouts black-boxed, density not checked); 1,899 nets break an antenna rule (not met) | F4br, sign-off |
+| Electrical | slew and capacitance limits | 3,620 pins over the slew limit and 602 over their capacitance at ss, worst scan_out[7] at 5.065 ns (not met) | F4br, sign-off |
+| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.025% on VGND, 0.023% on VPWR at 132.8 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | F4br, sign-off |
+| Size | about 37,000 placed cells | 69,046 synthesized cells, 88,629 placed cells with the tree, taps aside | F4br, sign-off |
+| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F4br, `make reset-xsim`, `reset-xsim-final` |
+| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 97.79%; mutants 28 of 30 and 19 of 20 | sign-off on F4br |
+
+The bench gained three directed checks after the recorded run (commit e23617e). `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` on that bench (a side checkout, same RTL) gave lines 99.06%, branches 98.53%, mutants 28 of 30 and 19 of 20, and 50 s for the twelve runs on a loaded machine.
 
 ## Status
 
@@ -34,20 +37,20 @@ Closed:
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
-- The flow as make stages from synthesis to GDS and hand-off views. F3c was routed to 0 router violations, filled, extracted per corner with the kit's maximum, nominal and minimum rules, and streamed to GDS with the SRAM layouts merged. `signoff run signoff/udcc.toml --record` ran whole on it in both modes at all three corners (SIGNOFF FAIL: 24 checks pass; drc, clocks and electrical fail; antenna and slack are open; runs/signoff.csv). rtl and gatesim now pass, and the shift-mode crossing misses of F2c are gone. Every failing item is listed in signoff/pending with its figure; the list was written after that run, which therefore reads FAIL rather than OPEN.
-- Hand-off views of F2c (build folder only, not committed): GDS, abstract LEF and netlist in the RTL's port order, a timing model per corner each written in a session of its own without the ports' driving cells, SPEF per corner, and the resolved SDC of each mode. They were not made again for F3c.
+- The flow as make stages from synthesis to GDS and hand-off views. F4b was built by `make` to detailed routing. F4br, its route finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole, in both modes at all three corners (SIGNOFF FAIL: 26 checks pass; antenna, slack and electrical fail; runs/signoff.csv). DRC, LVS, hold, clock-pin slew and port skew pass. Every failing item is listed in signoff/pending with its figure. The list was written after the run, which therefore reads FAIL rather than OPEN.
+- Hand-off views of F4br, built by the `make handoff` recipe in its folder (not committed): GDS, abstract LEF and netlist in the RTL's port order, a timing model per corner each written in a session of its own without the ports' driving cells, SPEF per corner, and the resolved SDC of each mode.
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, chain completeness and balance; pin order of the hand-off views.
+- Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used). Mutant 99 is now caught by the registers run.
 
 Open (signoff/pending holds one row for each failing item):
-- DRC: one npc.2 spacing at (3122.86, 665.14) um on F3c, where a mirrored and2_0 abuts an a311oi_1. It is a notch in the merged nitride poly cut of the two cells. Every edge-profile pair of the netlist's 219 masters was run through the kit's deck, and only and2_0's left edge and conb_1 make such a notch, so the flow now pads and2_0 as it pads conb_1 (commit 180bfdc). No routed layout with the padding has been checked yet.
-- Setup, hold and electrical limits are not met on F3c, which went to its final stage without the routed repair. The repair ran (slew and capacitance first, then setup from -0.963 to -0.431 ns on the flow's view, then hold), but the reroute of the changed nets stopped with DRT-1010 (non-orthogonal wires) on 195 nets. The stage now destroys every signal wire after the incremental global route and routes the block again. On F3c's routed database (run F3e, 68 min of routing, checked by `signoff run --only parasitics,slack,electrical,clocks,antenna`, not recorded) setup came to -1.316 ns on 80 endpoints, functional hold was met at every corner, and 124 pins stayed over the slew limit and 36 over their capacitance at ss. F3e's capacitance misses start at buffers that the repair itself added, whose nets had no extracted parasitics. The stage now sizes those nets once more on placement estimates (commit d6063a1); the routed layout of that stage has not been made.
-- Shift-mode hold misses by 1.031 ns (0.995 ns on F3e, the only endpoint there) from pix_rst_n into its synchronizer. The flow now repairs hold from both reset pins after the tree and in the routed repair (commit 180bfdc), but no routed layout of that flow has been signed off.
-- The clock targets are not met. The rebuilt tree (commit e5b7183, doc/plan.rst section 7.1.1) routed in F4b gives 4.431 ns of insertion delay and 0.795 ns of skew at ss (F3c's tree: 4.336 ns and 1.619 ns) and 184.8 ps of clock-pin slew at tt. On global routes of F3's placement it had been estimated at 3.589 ns and 0.658 ns (trial T6), so routed wires add about 0.8 ns that the tips were not balanced for.
-- 1,967 nets break an antenna rule on F3c, which had no antenna round. One round cost F2c a 2 h 10 min reroute and left 414. Repair on the global routes stopped on the first route's overflow (run F3b). The diodes now go in at the routed repair, ahead of its full reroute. On F3c's routed database that step inserted 16,320 diodes for 1,967 nets at a 50% ratio margin (trial ecoant, stopped before the reroute), so the reroute that follows has not been measured.
-- Global routing keeps overflow: 551 gcells on F3, 423 on F4b. F4, the first run of the flow from synthesis on the larger core, overflowed by 7,302 because its core came out a hair under twice its height and global placement took bins twice as wide as tall (9% more wire). The width is now rounded up (commit 0f8e56d), and F4b, the same flow with that fix, reached global route with the overflow above and WNS -1.653 ns (runs/README.rst, section 16). F4b's routed repair, final stage and sign-off have not run.
+- Setup and electrical limits are not met on F4br, which went to its final stage without the routed repair. On F4b the repair (run F4be) resized 1,200 cells and brought its view of setup from -1.644 to -0.474 ns, but its full reroute with 15,993 antenna diodes had 1,360 violations left after ten passes (2 h 25 min) and was stopped. F4b's own route, without the diodes, had reached 0 in 55 minutes.
+- 1,899 nets break an antenna rule on F4br. Diodes after detailed routing leave a reroute that does not converge in time (F4be above, and F2c's 2 h 10 min round). Diodes on the global routes (run F4ba: 1,527 jumpers and 9,022 diodes) stop the incremental route on the first route's overflow (GRT-0232), as they did in F3b. Global routing has to end without overflow first.
+- Global routing keeps overflow: 423 gcells on F4b.
+- The clock targets are not met: 4.431 ns of insertion delay and 0.795 ns of skew at ss on F4br. Reading F4b's tree stage by stage (runs K1 to K3, runs/README.rst section 20) found three causes. The floorplan took the widest gap between macro columns for the south gap, so the south pins, pix_clk among them, were placed 885 um west of the gap and the trunk grew to 1.97 mm. Three sparse regions of leaf buffers set the balance target. The platform's layer RC, which the flow uses before extraction, underestimates met1 and met2 resistance by nearly half, so both the tree and setup (about 1.4 ns) were judged on a fast view. Fixes for all three have been tried at global route only; even at placement the seven-stage tree reads 3.68 ns, so the target is expected to need one stage fewer.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
-- The twelve bench runs take 44 s together in the sign-off run, over the 40 s aim.
-- Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both.
+- The twelve bench runs take 45 s together in the sign-off run, over the 40 s aim.
+- Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
+- The floorplan check does not test which gap holds the south pins.
 
 ## Building and testing
 
