@@ -40,10 +40,44 @@ proc read_kit_views {} {
     }
 }
 
+# Wire RC by corner (kohm/um, pF/um).  Resistance is the kit's extraction
+# rules' own (maximum at the slow corner, minimum at the fast one), and
+# capacitance a fit to 19,300 extracted nets of run F4br.  The platform's
+# single set has 0.89 ohm/um on met1 and met2 and 0.157 on met3 and met4,
+# where the maximum rules give 1.665 and 0.232, so estimates at the slow
+# corner ran faster than the extracted layout.  Vias keep the platform's
+# values, which the extraction matches.
+set layer_rc {
+    ss_100C_1v60 {
+        li1  {9.098e-02 1.499e-04}
+        met1 {1.665e-03 1.79e-04}
+        met2 {1.665e-03 1.76e-04}
+        met3 {2.322e-04 2.25e-04}
+        met4 {2.322e-04 2.08e-04}
+        met5 {2.416e-05 1.541e-04}
+    }
+    ff_n40C_1v95 {
+        li1  {5.114e-02 1.499e-04}
+        met1 {9.367e-04 1.50e-04}
+        met2 {9.367e-04 1.39e-04}
+        met3 {1.270e-04 1.84e-04}
+        met4 {1.270e-04 1.70e-04}
+        met5 {1.436e-05 1.541e-04}
+    }
+}
+
 # Layer RC and routing layers, after the design is in
 proc set_layer_settings {} {
-    global platform_dir signal_layers clock_layers
+    global platform_dir signal_layers clock_layers layer_rc
     source $platform_dir/setRC.tcl
+    dict for {corner layers} $layer_rc {
+        dict for {layer values} $layers {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+        }
+        set_wire_rc -corner $corner -signal -layer met1
+        set_wire_rc -corner $corner -clock -layer met3
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
