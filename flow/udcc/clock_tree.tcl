@@ -15,11 +15,16 @@ set port_reach_um   900.0
 # Regions are halved until each holds at most tip_max_sinks sinks within
 # tip_max_span_um in each direction, but never below tip_min_sinks.  One
 # buffer at the region's centre drives its gates and leaf buffers, about
-# 0.2 pF in a dense region.  A sparse region of free registers' leaf
-# buffers stops splitting at the minimum, however wide.
+# 0.2 pF in a dense region.
 set tip_max_sinks   20
 set tip_min_sinks   4
 set tip_max_span_um 150.0
+
+# Regions of leaf buffers are split down to single buffers where they are
+# wider than the span.  Stopped at four, three sparse leaf regions of run
+# F4b drove up to 0.34 pF at a slew of 0.54 ns, and those tips set the
+# balance target 0.13 to 0.19 ns above the slowest gate tip.
+set leaf_min_sinks  1
 
 # Balance of the tips: sizes of the buffer that drives a tip net, a
 # second stage for a tip this much early, and the overshoot allowed
@@ -202,9 +207,9 @@ foreach sink $band_sinks {
 }
 set span [expr {round($tip_max_span_um * $dbu)}]
 set regions {}
-foreach population [list $gate_sinks $leaf_sinks] {
+foreach population [list $gate_sinks $leaf_sinks] min_sinks [list $tip_min_sinks $leaf_min_sinks] {
     if {[llength $population]} {
-        lappend regions {*}[split_region $population $tip_max_sinks $tip_min_sinks $span]
+        lappend regions {*}[split_region $population $tip_max_sinks $min_sinks $span]
     }
 }
 set band_regions [llength $regions]
