@@ -127,14 +127,10 @@ set south_y0 [dict get $row_y south]
 set north_y0 [dict get $row_y north]
 set south_face [expr {$south_y0 + $sram_height + $inner_face_keepout}]
 set north_face [expr {$north_y0 - $inner_face_keepout}]
-set widest_gap 0
-for {set column 0} {$column < 4} {incr column} {
-    set gap [expr {[lindex $column_x [expr {$column + 1}]] - [lindex $column_x $column] - $sram_width}]
-    if {$gap > $widest_gap} {
-        set widest_gap $gap
-        set south_gap_column $column
-    }
-}
+# The south gap follows the second column, where it was put in above.  The
+# widest gap is not always it: F4b's channels came out 2.3 um wider, which
+# put the south pins and the pix_clk trunk's start 885 um west of the gap.
+set south_gap_column 1
 set south_gap_x0 [expr {[lindex $column_x $south_gap_column] + $sram_width}]
 set south_gap_x1 [lindex $column_x [expr {$south_gap_column + 1}]]
 
