@@ -50,6 +50,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+source flow/udcc/tip_balance.tcl
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # No repair runs here: repair_design on the global routes of run F1c made
 # no progress in 15 minutes on 94,844 nets.  The last misses are repaired on
 # the routed block, with extracted parasitics (eco.tcl).
