@@ -86,7 +86,7 @@ $(STAMP_DIR)/cts.hash: FORCE $(PLACE_DB)
 	$(call content_stamp,$(PLACE_DB) flow/udcc/cts.tcl flow/udcc/scan_chains.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/global_route.hash: FORCE $(CTS_DB)
-	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/detail_route.hash: FORCE $(GRT_DB)
 	$(call content_stamp,$(GRT_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)

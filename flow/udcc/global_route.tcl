@@ -50,6 +50,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+source flow/udcc/tree_reroute.tcl
 source flow/udcc/tip_balance.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
