@@ -83,7 +83,7 @@ $(STAMP_DIR)/place.hash: FORCE $(GLOBAL_DB)
 	$(call content_stamp,$(GLOBAL_DB) flow/udcc/place.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/cts.hash: FORCE $(PLACE_DB)
-	$(call content_stamp,$(PLACE_DB) flow/udcc/cts.tcl flow/udcc/scan_chains.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(PLACE_DB) flow/udcc/cts.tcl flow/udcc/scan_chains.tcl flow/udcc/clock_gates.tcl flow/udcc/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/global_route.hash: FORCE $(CTS_DB)
 	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
