@@ -12,6 +12,13 @@ set group_max_tips  12
 set tip_reach_um    600.0
 set port_reach_um   900.0
 
+# A port tip's own buffer stands at most this far from its gate, and its
+# feed buffers share the rest of the way.  The port gates' clock pins were
+# the worst of run F4br at tt (184.8 ps).  A reach of 600 um for the whole
+# way took them from 0.314 to 0.297 ns at ss, but its extra stage made an
+# SRAM clock pin the latest sink, 0.16 ns later.
+set port_tip_reach_um 600.0
+
 # Regions are halved until each holds at most tip_max_sinks sinks within
 # tip_max_span_um in each direction, but never below tip_min_sinks.  One
 # buffer at the region's centre drives its gates and leaf buffers, about
@@ -38,8 +45,10 @@ set tip_tolerance_ns 0.02
 
 # A smaller tip buffer is kept only where the slew at its loads stays
 # under this limit with placement parasitics.  Global routes of run F3
-# took a clkbuf_8 on 1 mm of tip wire to 1.26 ns.
-set tip_slew_limit_ns 0.30
+# took a clkbuf_8 on 1 mm of tip wire to 1.26 ns.  At 0.30 ns the port
+# gates were left at 0.26 to 0.31 ns at ss, over the 0.25 ns that stands
+# for 150 ps at tt.
+set tip_slew_limit_ns 0.25
 
 # reg_clk tree, built by the tree builder
 set reg_cluster_size     12
@@ -312,16 +321,23 @@ set trunk_net [tree_stage pix_clk_trunk 1 $tree_buffer $port_net $pin_x $pin_y]
 set tree_nets [list $trunk_net]
 
 # Tip buffer at point for the region of index.  Where the region lies
-# farther than reach, feed buffers stand at equal steps on the way.
-proc build_tip {index input_net point reach} {
+# farther than reach, feed buffers stand at equal steps on the way, and
+# the last step is cut to last_reach where one is given.
+proc build_tip {index input_net point reach {last_reach 0}} {
     global tips regions band_regions tree_buffer tree_nets tip_nets
     lassign $point x y
     lassign [lindex $tips $index] end_x end_y
-    set steps [expr {int(ceil([distance $point [lindex $tips $index]] / double($reach)))}]
+    set length [distance $point [lindex $tips $index]]
+    set steps [expr {int(ceil($length / double($reach)))}]
+    set covered [expr {($steps - 1) / double(max($steps, 1))}]
+    if {$last_reach > 0 && $steps > 1 && $length * (1.0 - $covered) > $last_reach} {
+        set covered [expr {1.0 - $last_reach / double($length)}]
+    }
     for {set step 1} {$step < $steps} {incr step} {
         set input_net [tree_stage pix_clk_tip_${index}_feed_far_$step 1 $tree_buffer $input_net {*}$point]
         lappend tree_nets $input_net
-        set point [list [expr {$x + ($end_x - $x) * $step / $steps}] [expr {$y + ($end_y - $y) * $step / $steps}]]
+        set share [expr {$covered * $step / ($steps - 1)}]
+        set point [list [expr {round($x + ($end_x - $x) * $share)}] [expr {round($y + ($end_y - $y) * $share)}]]
     }
     set tip_net [tree_stage pix_clk_tip_$index 1 $tree_buffer $input_net {*}$point]
     lappend tree_nets $tip_net
@@ -341,6 +357,7 @@ proc build_tip {index input_net point reach} {
 set tip_nets {}
 set tip_reach [expr {round($tip_reach_um * $dbu)}]
 set port_reach [expr {round($port_reach_um * $dbu)}]
+set port_tip_reach [expr {round($port_tip_reach_um * $dbu)}]
 foreach column $columns column_index {0 1 2 3} {
     lassign $column column_point groups
     set spine_net [tree_stage pix_clk_spine_$column_index 1 $tree_buffer $trunk_net {*}$centre]
@@ -359,7 +376,7 @@ foreach column $columns column_index {0 1 2 3} {
     }
     if {[dict exists $column_ports $column_index]} {
         foreach index [dict get $column_ports $column_index] {
-            build_tip $index $quarter_net $column_point $port_reach
+            build_tip $index $quarter_net $column_point $port_reach $port_tip_reach
         }
     }
 }
