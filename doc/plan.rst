@@ -500,15 +500,28 @@ clock-pin slew at tt, global routes    0.218 ns    0.127 ns    0.128 ns
 hold buffers                           517         388         355
 =====================================  ==========  ==========  ==========
 
-T6 is the committed tree. It misses both targets on global routes, by
-0.09 ns of insertion delay and 0.06 ns of skew, and holds none of the
-0.3 ns kept for the ECO. Balancing raises every tip to the slowest, which
-the far SRAM port tips and the groups of the eastern column set, and the
-tips are balanced on placement parasitics, so long eastern nets slow down
-on global routes while short inner paths speed up. The gate copies add
-about 47,900 um2, about half a point of utilization. Lighter eastern
-groups, port feeds with a buffer of their own, and tip sizes chosen on
-global-route parasitics are the next steps.
+T6 misses both targets on global routes, by 0.09 ns of insertion delay and
+0.06 ns of skew. Routed in run F4b, the same tree gave 4.431 ns and
+0.795 ns. Three causes were found on F4b (run record, section 20). The
+floorplan placed the south pins in the widest channel, not in the south
+gap, which left a trunk of 1.97 mm. Sparse regions of leaf buffers, which
+stopped splitting at four buffers, set the balance target. And the
+platform's layer RC, which the flow used before extraction, gives met1
+and met2 little more than half the resistance of the kit's maximum
+extraction rules.
+
+The flow therefore sets layer RC by corner from the extraction rules,
+takes the south gap after the second column, splits leaf regions down to
+single buffers, and stands each SRAM port tip's own buffer within 600 um
+of its gate. At global route, a spine or quarter net that detours around
+the met3 buses of the central band is routed again alone through a
+cleared corridor, and each tip is balanced once more on the global
+routes' parasitics. On global routes of F4b's netlist (run K6) this tree
+gives 3.889 ns of insertion delay and 0.479 ns of skew at ss, so skew is
+met and insertion delay misses by 0.39 ns. Even at placement the tree
+reads 3.65 ns, so the target needs one stage fewer, for example spine
+buffers that drive the group buffers directly. The tree of K6 has not been
+routed in detail.
 
 7.2 Register clock
 ------------------

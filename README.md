@@ -45,8 +45,8 @@ Closed:
 Open (signoff/pending holds one row for each failing item):
 - Setup and electrical limits are not met on F4br, which went to its final stage without the routed repair. On F4b the repair (run F4be) resized 1,200 cells and brought its view of setup from -1.644 to -0.474 ns, but its full reroute with 15,993 antenna diodes had 1,360 violations left after ten passes (2 h 25 min) and was stopped. F4b's own route, without the diodes, had reached 0 in 55 minutes.
 - 1,899 nets break an antenna rule on F4br. Diodes after detailed routing leave a reroute that does not converge in time (F4be above, and F2c's 2 h 10 min round). Diodes on the global routes (run F4ba: 1,527 jumpers and 9,022 diodes) stop the incremental route on the first route's overflow (GRT-0232), as they did in F3b. Global routing has to end without overflow first.
-- Global routing keeps overflow: 423 gcells on F4b.
-- The clock targets are not met: 4.431 ns of insertion delay and 0.795 ns of skew at ss on F4br. Reading F4b's tree stage by stage (runs K1 to K3, runs/README.rst section 20) found three causes. The floorplan took the widest gap between macro columns for the south gap, so the south pins, pix_clk among them, were placed 885 um west of the gap and the trunk grew to 1.97 mm. Three sparse regions of leaf buffers set the balance target. The platform's layer RC, which the flow uses before extraction, underestimates met1 and met2 resistance by nearly half, so both the tree and setup (about 1.4 ns) were judged on a fast view. Fixes for all three have been tried at global route only; even at placement the seven-stage tree reads 3.68 ns, so the target is expected to need one stage fewer.
+- Global routing keeps overflow: 423 gcells on F4b, 558 on K6's first route.
+- The clock targets are not met: 4.431 ns of insertion delay and 0.795 ns of skew at ss on F4br. Reading F4b's tree stage by stage (runs K1 to K3, runs/README.rst section 20) found three causes. The floorplan took the widest gap between macro columns for the south gap, so the south pins, pix_clk among them, were placed 885 um west of the gap and the trunk grew to 1.97 mm. Three sparse regions of leaf buffers set the balance target. The platform's layer RC, which the flow used before extraction, gives met1 and met2 little more than half the resistance of the kit's extraction rules, so the tree and setup (about 1.4 ns) were judged on a fast view. The flow now fixes all three, reroutes detoured spine and quarter nets, and balances the tips again at global route (commits c1537cd to 7f7783d). From F4b's netlist to global route (run K6, section 22) the tree reads 3.889 ns and 0.479 ns, so skew is met there and insertion delay misses by 0.39 ns. Even at placement it reads 3.65 ns, so the target needs one stage fewer. The flow of these commits has not been run past global route, and no layout of it has been signed off; every F4b and F4br figure above comes from the flow of commit 0f8e56d.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 45 s together in the sign-off run, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
