@@ -51,6 +51,7 @@ Open (signoff/pending holds one row for each failing item):
 - The twelve bench runs take 45 s together in the sign-off run, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
 - The floorplan check does not test which gap holds the south pins.
+- `make signoff` and `make handoff` have not run end to end from a clean checkout. F4b was built by `make` to detailed routing, F4br's final stage and GDS were made by the stage scripts on F4b's route, and the sign-off command and the hand-off recipe ran on F4br's folder.
 
 ## Building and testing
 
