@@ -29,7 +29,7 @@ The targets are those of the block implementation specification, Targets. The de
 | Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | F4br, `make reset-xsim`, `reset-xsim-final` |
 | Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 97.79%; mutants 28 of 30 and 19 of 20 | sign-off on F4br |
 
-The bench gained three directed checks after the recorded run (commit e23617e). `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` on that bench (a side checkout, same RTL) gave lines 99.06%, branches 98.53%, mutants 28 of 30 and 19 of 20, and 50 s for the twelve runs on a loaded machine.
+The bench gained three directed checks after the recorded run (commit e23617e). `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` on that bench (a side checkout, same RTL) gave lines 99.06%, branches 98.53%, mutants 28 of 30 and 19 of 20, and 50 s for the twelve runs on a loaded machine. The new checks have not yet run at gate level (gatesim).
 
 ## Status
 
