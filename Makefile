@@ -26,7 +26,7 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   3_place_global.odb   port buffers and global placement
 #   4_place.odb          repaired and legal placement
 #   5_cts.odb            scan chains, clock trees, setup and hold repair
-#   6_1_grt.odb          global routes, repair and antenna diodes
+#   6_1_grt.odb          global routes, repair on them and antenna diodes
 #   6_2_route.odb        detailed routes
 #   6_3_eco.odb          repair of the routed block where it misses
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it
@@ -86,13 +86,13 @@ $(STAMP_DIR)/cts.hash: FORCE $(PLACE_DB)
 	$(call content_stamp,$(PLACE_DB) flow/udcc/cts.tcl flow/udcc/scan_chains.tcl flow/udcc/clock_gates.tcl flow/udcc/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/global_route.hash: FORCE $(CTS_DB)
-	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/repair.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/detail_route.hash: FORCE $(GRT_DB)
 	$(call content_stamp,$(GRT_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)
 
 $(STAMP_DIR)/eco.hash: FORCE $(ROUTE_DB)
-	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/final.hash: FORCE $(ECO_DB)
 	$(call content_stamp,$(ECO_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
@@ -212,7 +212,8 @@ check-floorplan:
 	    --ports rtl/udcc.sv --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	    --lef $(BUILD_DIR)/kit/$(SRAM).lef $(CHECK_ARGS)
 
-# The check must fail on a floorplan with a pin on the wrong edge, and say so
+# The check must fail on a floorplan with a pin on the wrong edge, and on
+# one with a south pin outside the south gap, and say so
 check-floorplan-fails:
 	@mkdir -p $(BUILD_DIR)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/wrong_pin_side.def \
@@ -221,6 +222,12 @@ check-floorplan-fails:
 	    cat $(BUILD_DIR)/wrong_pin_side.out; echo "check_floorplan.py passed a pin on the wrong edge"; exit 1; fi
 	@grep -E '^pins_(west|east) .* FAIL' $(BUILD_DIR)/wrong_pin_side.out
 	@echo "check_floorplan.py failed on the wrong pin side, as it must"
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/wrong_south_gap.def \
+	    --settings flow/udcc/setup.tcl --ports tests/cases/wrong_pin_side.sv \
+	    --lef tests/cases/wrong_pin_side.lef > $(BUILD_DIR)/wrong_south_gap.out; then \
+	    cat $(BUILD_DIR)/wrong_south_gap.out; echo "check_floorplan.py passed a south pin outside the south gap"; exit 1; fi
+	@grep -E '^south_pins_outside_gap 1 FAIL' $(BUILD_DIR)/wrong_south_gap.out
+	@echo "check_floorplan.py failed on a south pin outside the south gap, as it must"
 
 # Synthesis through global placement, with the checks that CI holds it to
 # inside the flow: check_setup, SDC objects that match nothing, macro

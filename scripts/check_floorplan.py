@@ -287,6 +287,32 @@ def check_pins(report, layout, ports):
     report.figure("pin_layers", ",".join(layers) or "none", all(layer in SIGNAL_LAYERS for layer in layers))
 
 
+def check_south_gap(report, layout, masters):
+    """South pins stand in the gap of the south row between the gain and
+    stress columns, as the floorplan of the architecture places them."""
+    core = core_box(layout)
+    centre_y = (core[1] + core[3]) / 2.0
+    south = {name: box for name, box in macro_boxes(layout, masters).items() if (box[1] + box[3]) / 2.0 < centre_y}
+    gain = [box for name, box in south.items() if name.startswith("u_gain_")]
+    stress = [box for name, box in south.items() if name.startswith("u_stress_")]
+    if not gain or not stress:
+        raise ValueError("no gain or no stress macro in the south row")
+    gap = (max(box[2] for box in gain), min(box[0] for box in stress))
+    report.figure("south_gap_um", f"{gap[1] - gap[0]:.2f}", gap[1] > gap[0])
+    die = layout["die"]
+    outside = []
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["net"] in SUPPLY_NETS or pin["x"] is None:
+            continue
+        distance = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                    "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        if min(distance, key=distance.get) == "south" and not gap[0] <= pin["x"] <= gap[1]:
+            outside.append(name)
+    report.figure("south_pins_outside_gap", len(outside), not outside)
+    for name in sorted(outside)[:10]:
+        print(f"  {name} at x {layout['pins'][name]['x']:.2f}")
+
+
 def check_layers(report, layout, settings):
     def span(value):
         low, high = value.split("-")
@@ -419,6 +445,7 @@ def main():
     for key, check in (("outline", lambda: check_outline(report, layout, masters, settings)),
                        ("macros", lambda: check_macros(report, layout, masters, settings)),
                        ("pins", lambda: check_pins(report, layout, ports)),
+                       ("south_gap", lambda: check_south_gap(report, layout, masters)),
                        ("layers", lambda: check_layers(report, layout, settings)),
                        ("scan", lambda: check_scan(report, layout, arguments.judge_scan))):
         try:
