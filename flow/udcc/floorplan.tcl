@@ -57,22 +57,37 @@ source $platform_dir/make_tracks.tcl
 # the other channels.
 set sram_width  [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-set edge    [expr {ceil($edge_channel / $site_width) * $site_width}]
-set gap     [expr {ceil($south_gap / $site_width) * $site_width}]
-set channel [expr {floor(($core_width - 2 * $edge - 5 * $sram_width - $gap) / 3.0 / $site_width) * $site_width}]
+# Every column's west face lies on a gcell edge, like the row faces below,
+# and the SRAM is 99 gcells wide, so its east face does too.  A gcell that
+# a side face cuts had no vertical capacity, and global routing overflowed
+# there at the corners of the south gap (run G0, section 23 of the run
+# record).  Gcell edges are on the site grid, since the core starts 22 sites
+# from the die's origin and a gcell is 15 sites wide.
+set x0      [expr {ceil(($core_x0 + $edge_channel) / $gcell_pitch) * $gcell_pitch}]
+set gap     [expr {ceil($south_gap / $gcell_pitch) * $gcell_pitch}]
+set channel [expr {floor(($core_x1 - $edge_channel - $x0 - 5 * $sram_width - $gap) / 3.0 / $gcell_pitch) * $gcell_pitch}]
 if {$channel < $macro_gap} {
     utl::error FLW 103 [format "channels of %.2f um are narrower than %.1f um" $channel $macro_gap]
 }
 set column_x {}
-set x [expr {$core_x0 + $edge}]
+set x $x0
 for {set column 0} {$column < 5} {incr column} {
+    set x [expr {ceil($x / $gcell_pitch - 1e-6) * $gcell_pitch}]
+    set sites [expr {($x - $core_x0) / $site_width}]
+    if {abs($sites - round($sites)) > 1e-6} {
+        utl::error FLW 105 [format "column %d at %.3f um is off the site grid" $column $x]
+    }
     lappend column_x $x
     set x [expr {$x + $sram_width + ($column == 1 ? $gap : $channel)}]
 }
+set east_channel [expr {$core_x1 - ($x - $channel)}]
+if {$east_channel < $edge_channel} {
+    utl::error FLW 106 [format "the east channel of %.2f um is narrower than %.1f um" $east_channel $edge_channel]
+}
 utl::info FLW 104 [format "channels of %.2f um, south gap of %.2f um" $channel $gap]
 
-set south_top [expr {ceil(($core_y0 + $edge_channel + $sram_height - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
-set north_top [expr {floor(($core_y1 - $edge_channel - $macro_top_offset) / $macro_top_pitch) * $macro_top_pitch + $macro_top_offset}]
+set south_top [expr {ceil(($core_y0 + $edge_channel + $sram_height - $macro_top_offset) / $gcell_pitch) * $gcell_pitch + $macro_top_offset}]
+set north_top [expr {floor(($core_y1 - $edge_channel - $macro_top_offset) / $gcell_pitch) * $gcell_pitch + $macro_top_offset}]
 set row_y      [dict create south [expr {$south_top - $sram_height}] north [expr {$north_top - $sram_height}]]
 set row_orient [dict create south R0 north MX]
 

@@ -53,8 +53,16 @@ set die_margin         10.0
 set edge_channel     40.0
 set south_gap        200.0
 set macro_gap        60.0
-set macro_top_pitch  6.9
-set macro_top_offset 0.8
+# Each row's top face lies on a global-routing gcell edge (6.9 um, 15
+# met2 tracks).  With
+# the face 0.8 um above an edge, the met4 pins of that face (port 0 in the
+# north row, port 1 in the south row) reach 0.26 um into the gcell below,
+# which the macro fills, and global routing overflowed there on every pin
+# net: 494 in all after 10 iterations on the netlist and placement of run
+# K6.  With the face on the edge, the same route left 202, none of them at
+# a macro face (run G0, section 23 of the run record).
+set gcell_pitch      6.9
+set macro_top_offset 0.0
 
 # Macro slots by instance name: row (south R0, north MX) and column from west
 set macro_slots {
@@ -107,8 +115,12 @@ set clock_layers  met3-met4
 # that global routing could not clear (run F1a).  At 0.40 the blob was
 # 2.1 mm wide, and detailed routing of run F2b still began with 105,062
 # violations, 45,738 of them met1 shorts.  At 0.30 the logic covers more
-# of the band.
-set place_density 0.30
+# of the band.  Repair, scan and the tree then add about a third to the
+# cell area, so that K6's placement after the tree stood at 45% to 57% in
+# the 100 um bins of the register bridge and the band's middle, where the
+# overflow of run G0 lies, while the east 1.1 mm of the band stayed empty.
+# At 0.25 the logic takes more of the band.
+set place_density 0.25
 
 # Cells kept one site from their neighbours at every legalisation, since
 # abutting some others breaks the nitride poly cut spacing (npc.2): conb_1
