@@ -26,7 +26,8 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   3_place_global.odb   port buffers and global placement
 #   4_place.odb          repaired and legal placement
 #   5_cts.odb            scan chains, clock trees, setup and hold repair
-#   6_1_grt.odb          global routes, repair on them and antenna diodes
+#   6_1_grt.odb          global routes, the tree's reroute and balance
+#   6_1_repair.odb       repair on the global routes, antenna diodes and jumpers
 #   6_2_route.odb        detailed routes
 #   6_3_eco.odb          repair of the routed block where it misses
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it
@@ -37,6 +38,7 @@ GLOBAL_DB      := $(BUILD_DIR)/3_place_global.odb
 PLACE_DB       := $(BUILD_DIR)/4_place.odb
 CTS_DB         := $(BUILD_DIR)/5_cts.odb
 GRT_DB         := $(BUILD_DIR)/6_1_grt.odb
+GRT_REPAIR_DB  := $(BUILD_DIR)/6_1_repair.odb
 ROUTE_DB       := $(BUILD_DIR)/6_2_route.odb
 ECO_DB         := $(BUILD_DIR)/6_3_eco.odb
 FINAL_DB       := $(BUILD_DIR)/6_final.odb
@@ -49,7 +51,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route detail-route eco final gds signoff handoff ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route eco final gds signoff handoff ci-flow early check-floorplan \
         check-floorplan-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -86,10 +88,13 @@ $(STAMP_DIR)/cts.hash: FORCE $(PLACE_DB)
 	$(call content_stamp,$(PLACE_DB) flow/udcc/cts.tcl flow/udcc/scan_chains.tcl flow/udcc/clock_gates.tcl flow/udcc/clock_tree.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/global_route.hash: FORCE $(CTS_DB)
-	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/repair.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(CTS_DB) flow/udcc/global_route.tcl flow/udcc/tree_reroute.tcl flow/udcc/tip_balance.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
-$(STAMP_DIR)/detail_route.hash: FORCE $(GRT_DB)
-	$(call content_stamp,$(GRT_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)
+$(STAMP_DIR)/grt_repair.hash: FORCE $(GRT_DB)
+	$(call content_stamp,$(GRT_DB) flow/udcc/grt_repair.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+
+$(STAMP_DIR)/detail_route.hash: FORCE $(GRT_REPAIR_DB)
+	$(call content_stamp,$(GRT_REPAIR_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)
 
 $(STAMP_DIR)/eco.hash: FORCE $(ROUTE_DB)
 	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
@@ -160,6 +165,11 @@ global-route: $(GRT_DB)
 
 $(GRT_DB): $(STAMP_DIR)/global_route.hash
 	$(OPENROAD) -no_init -exit flow/udcc/global_route.tcl 2>&1 | tee $(LOG_DIR)/6_1_grt.log
+
+grt-repair: $(GRT_REPAIR_DB)
+
+$(GRT_REPAIR_DB): $(STAMP_DIR)/grt_repair.hash
+	$(OPENROAD) -no_init -exit flow/udcc/grt_repair.tcl 2>&1 | tee $(LOG_DIR)/6_1_repair.log
 
 detail-route: $(ROUTE_DB)
 

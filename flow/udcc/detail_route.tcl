@@ -7,11 +7,11 @@ source flow/udcc/setup.tcl
 set_thread_count $thread_count
 
 read_kit_views
-read_db $build_dir/6_1_grt.odb
+read_db $build_dir/6_1_repair.odb
 set_layer_settings
 
 if {![grt::have_routes]} {
-    utl::error FLW 300 "6_1_grt.odb holds no global routes"
+    utl::error FLW 300 "6_1_repair.odb holds no global routes"
 }
 
 detailed_route \
@@ -20,8 +20,9 @@ detailed_route \
     -drc_report_iter_step 10 \
     -verbose 1
 
-# Antenna diodes go in at the routed repair (eco.tcl), ahead of its full
-# reroute, so that this route is not run a second time for them.
+# Antenna diodes and jumpers go in on the global routes (grt_repair.tcl);
+# the nets that still break the rule here get diodes at the routed repair
+# (eco.tcl).
 check_antennas -report_file $build_dir/reports/6_2_antennas.rpt
 
 save_stage 6_2_route

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl : global routing and antenna check
+# global_route.tcl : global routing, the tree's reroute and balance
 # ============================================================================
 
 source flow/common.tcl
@@ -39,12 +39,19 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Gcells astride the top faces of both macro rows have no capacity on the
-# pin layers, so a few pins there overflow whatever the router does, and
-# its overflow iterations never end.  The route is taken after a bounded
-# number of them, and the overflow left is reported for the run record.
+# The route is taken after a bounded number of overflow iterations, which
+# take a minute or more each at this size, and the overflow left is
+# reported for the run record.
+set congestion_report $build_dir/reports/6_1_congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_iterations $grt_overflow_iterations -allow_congestion \
-    -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+    -congestion_report_file $congestion_report -verbose
+set overflow [routing_overflow $congestion_report]
+if {$overflow < 0} {
+    utl::warn FLW 248 "global routing wrote no congestion report; its final congestion table above gives the overflow"
+} else {
+    utl::info FLW 242 "global routing left an overflow of $overflow"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -55,20 +62,14 @@ source flow/udcc/tip_balance.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# No repair runs here: repair_design on the global routes of run F1c made
-# no progress in 15 minutes on 94,844 nets.  The last misses are repaired on
-# the routed block, with extracted parasitics (eco.tcl).
-
 # ----------------------------------------------------------------------------
-# Antennas
+# Repair on global routes, and antennas
 # ----------------------------------------------------------------------------
 
-# Antenna diodes go in after detailed routing (detail_route.tcl).  Repair
-# here (run F3b: 3,192 violations, 1,387 jumpers and 9,447 diodes) left the
-# incremental route to clear the overflow that the first route keeps, and it
-# dropped the double-width rule from the trunk and then one branch after
-# another, a full round of overflow iterations each.  It can move here once
-# global routing ends without overflow.
+# Repair on these routes and antenna repair run in a stage of their own
+# (grt_repair.tcl), on this stage's database read afresh: in the session of
+# the tree's reroute and balance, repair_design stopped with EST-0104
+# (inconsistent parasitics state) in run G1.
 check_antennas -report_file $build_dir/reports/6_1_antennas.rpt
 check_placement -verbose
 

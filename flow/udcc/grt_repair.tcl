@@ -1,0 +1,102 @@
+# ============================================================================
+# grt_repair.tcl : repair on the global routes and antenna repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/udcc/setup.tcl
+source flow/udcc/repair.tcl
+set_thread_count $thread_count
+
+read_kit_views
+read_db $build_dir/6_1_grt.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_layer_settings
+
+# Scan enable stays free so that the shift paths are repaired too.  Test
+# mode stays off: in test mode the reset pins drive the reset trees
+# directly, which is timed at the shift rate by sign-off.
+unset_case_analysis [get_ports scan_enable]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+if {![grt::have_routes]} {
+    utl::error FLW 249 "6_1_grt.odb holds no global routes"
+}
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
+set congestion_report $build_dir/reports/6_1_repair_congestion.rpt
+set overflow [routing_overflow $build_dir/reports/6_1_congestion.rpt]
+
+# Setup is repaired on the global routes towards this margin (ns), over
+# this share of the failing endpoints (%), and the rest is left to the
+# repair of the routed block.
+set grt_setup_margin 0.1
+set grt_repair_tns   30
+
+# Placement estimates do not see the detours of the global routes: K6 read
+# 8 slew misses on them after the tree and 3.73 ns of slew on its global
+# routes, where nets into port 0 of the south SRAMs go round the macros.
+# Drivers are therefore sized and buffered again, and setup and hold
+# repaired, on the global routes, and the repaired nets are routed again
+# by an incremental route that keeps any overflow left, as the tree's
+# reroute does.  Antenna diodes and jumpers follow.  The incremental route
+# inside the antenna repair stopped on the overflow of run F4ba (GRT-0232);
+# where an incremental route stops, every net is routed again from the
+# start, which keeps the diodes but not the jumpers.
+# The shift mode times the reset pins as tester inputs, with hold, so
+# their hold is repaired here as after the tree.
+unset_path_exceptions -hold -from [get_ports pix_rst_n]
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
+set block [ord::get_db_block]
+
+proc route_again {why} {
+    global congestion_report grt_overflow_iterations overflow
+    utl::warn FLW 244 "$why: every net is routed again"
+    file delete -force $congestion_report
+    global_route -congestion_iterations $grt_overflow_iterations -allow_congestion \
+        -congestion_report_file $congestion_report -verbose
+    set overflow [routing_overflow $congestion_report]
+    uplevel #0 source flow/udcc/tree_reroute.tcl
+    utl::info FLW 245 "the new route left an overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+report_repair_state "on global routes before repair"
+set before [master_by_instance $block]
+# The repair routes the nets that it changes itself, incrementally, while
+# the parasitics come from global routes (an incremental route opened
+# around it stops with EST-0104).  Only the legalisation's moves are
+# routed by an incremental route of this stage's own.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -skip_last_gasp
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 2
+global_route -start_incremental
+set changed [place_changed_cells $block $before]
+utl::info FLW 243 "[llength $changed] instances added or resized on global routes"
+# The incremental route writes no congestion report, so the overflow of
+# the first route stands for it in the run record.
+if {[catch {global_route -end_incremental -allow_congestion -congestion_iterations $grt_overflow_iterations} message]} {
+    route_again "the incremental route stopped ($message)"
+}
+estimate_parasitics -global_routing
+report_repair_state "on global routes after repair"
+
+grt::set_allow_congestion 1
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin} message]} {
+    global_connect
+    route_again "antenna repair stopped ($message)"
+}
+global_connect
+estimate_parasitics -global_routing
+report_repair_state "on global routes after antenna repair"
+check_antennas -report_file $build_dir/reports/6_1_repair_antennas.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+check_supply_pins
+report_stage 6_1_repair
+
+save_stage 6_1_repair
