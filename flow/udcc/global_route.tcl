@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/udcc/setup.tcl
+source flow/udcc/repair.tcl
 set_thread_count $thread_count
 
 read_kit_views

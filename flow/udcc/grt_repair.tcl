@@ -42,10 +42,11 @@ set grt_repair_tns   30
 # Drivers are therefore sized and buffered again, and setup and hold
 # repaired, on the global routes, and the repaired nets are routed again
 # by an incremental route that keeps any overflow left, as the tree's
-# reroute does.  Antenna diodes and jumpers follow.  The incremental route
-# inside the antenna repair stopped on the overflow of run F4ba (GRT-0232);
-# where an incremental route stops, every net is routed again from the
-# start, which keeps the diodes but not the jumpers.
+# reroute does.  Antenna diodes and jumpers follow, and the antenna
+# repair's own incremental routes keep the overflow too: without that
+# they stopped on it in run F4ba (GRT-0232).  Where an incremental route
+# stops all the same, every net is routed again from the start, which
+# keeps the diodes but not the jumpers.
 # The shift mode times the reset pins as tester inputs, with hold, so
 # their hold is repaired here as after the tree.
 unset_path_exceptions -hold -from [get_ports pix_rst_n]
@@ -84,8 +85,8 @@ if {[catch {global_route -end_incremental -allow_congestion -congestion_iteratio
 estimate_parasitics -global_routing
 report_repair_state "on global routes after repair"
 
-grt::set_allow_congestion 1
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin} message]} {
+# The repair's own incremental routes keep the overflow left, as above.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin -allow_congestion} message]} {
     global_connect
     route_again "antenna repair stopped ($message)"
 }

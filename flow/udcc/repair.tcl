@@ -98,3 +98,46 @@ proc touched_nets {block masters locations} {
     }
     return [dict values $nets]
 }
+
+# Nets whose routed wire has a point with an extension.  The detailed
+# router writes such points at some pin jogs (5,929 nets of F4b's route),
+# and reading them back it stops with DRT-1010 (non-orthogonal wire) on
+# the first one that a worker touches, so an incremental route has to
+# route these nets anew.
+proc extended_point_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {1} {
+            set opcode [$decoder next]
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Destroys the wires of the nets given and of the nets with extended points,
+# ahead of an incremental detailed route, and returns how many it destroyed
+proc destroy_wires_for_reroute {block nets} {
+    set chosen [dict create]
+    foreach net [concat $nets [extended_point_nets $block]] {
+        dict set chosen [$net getName] $net
+    }
+    set destroyed 0
+    foreach net [dict values $chosen] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
