@@ -295,9 +295,10 @@ early-global: $(GLOBAL_DB)
 # Rebuilds the block to GDS, then runs every check of the sign-off command
 # and the project's own scripts.  Each part runs even when an earlier one
 # failed, and the target fails if any did.
+# SIGNOFF_JOBS sets the cores of the sign-off command (its own default if unset)
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run signoff/udcc.toml -D results=$(BUILD_DIR) --record || status=1; \
+	signoff run signoff/udcc.toml -D results=$(BUILD_DIR) --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DB:.odb=.def) CHECK_ARGS=--judge-scan \
 	    | tee $(BUILD_DIR)/reports/check_floorplan_final.txt || status=1; \

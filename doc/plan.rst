@@ -180,7 +180,13 @@ gap     1,466.2 to 1,703.8    south pins, bridge
 
 The south row spans y = 40.0 to 456.5 um and the north row y = 1,500.1 to
 1,916.6 um. Each row then moves by less than 6.9 um, so that the macro's top
-edge lies 0.8 um above a multiple of 6.9 um, where its pins route cleanly.
+edge lies on a multiple of 6.9 um, a global-routing gcell edge. Each column
+starts on a gcell edge too, and the macro is 99 gcells wide, so its side
+faces do as well; the channels and the south gap are whole gcells
+(200.1 um on the present core). With the top edge 0.8 um above a gcell
+edge, the met4 pins of that face reached into the gcell that the macro
+fills and the first global route overflowed at every one of them (run G0
+of the run record, section 23: 494 against 202 on the same placement).
 
 The macros are placed by a script that finds them by master name and
 hierarchy. The gain columns stand next to ranks R1 to R4, and the stress

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/udcc/setup.tcl
+source flow/udcc/repair.tcl
 set_thread_count $thread_count
 
 read_kit_views
@@ -53,48 +54,18 @@ utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns,
 # Repair round
 # ----------------------------------------------------------------------------
 
-# Only cells that repair adds or resizes move: the rest are locked around
-# legalisation.
-proc master_by_instance {block} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-proc place_changed_cells {block before} {
-    global npc_padding_masters
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set_placement_padding -masters $npc_padding_masters -left 1 -right 1
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    global_connect
-    return $changed
-}
-
 set antenna_nets [check_antennas]
 utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
 
 if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
     set block [ord::get_db_block]
+    set masters_before   [master_by_instance $block]
+    set locations_before [location_by_instance $block]
 
     # Diodes for the nets that the routed wires break, placed before the
-    # repair so that the full reroute below routes them too
+    # repair so that the reroute below routes them too
     if {$antenna_nets} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin -allow_congestion
         global_connect
     }
 
@@ -113,8 +84,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
     if {$hold_slack < $hold_eco_target} {
         repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
     }
-    set changed [place_changed_cells $block $before]
-    global_route -end_incremental
+    place_changed_cells $block $before
 
     # Nets that the repair made have no extracted parasitics, so their new
     # drivers were sized against their pins alone (F3e: a buffer driving
@@ -123,29 +93,19 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
     # diode do not reach every pin (RSZ-0074).
     estimate_parasitics -placement
     set before [master_by_instance $block]
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    set changed [concat $changed [place_changed_cells $block $before]]
-    global_route -end_incremental
+    place_changed_cells $block $before
     utl::info FLW 403 [format "%d slew and %d capacitance misses on placement estimates" \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
-    # Every signal wire is routed again from the updated global routes.  On
-    # F3c, a reroute of only the nets whose pins changed or moved (3,960)
-    # stopped in its first iteration with DRT-1010 (non-orthogonal wires) on
-    # 195 nets.  The wires go after the incremental global route, which
-    # would otherwise take every net for changed and stop on the overflow
-    # that the first route keeps (GRT-0232).
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-    utl::info FLW 401 "[llength $changed] instances added or resized, $rerouted nets to route again"
+    # Only the nets whose pins changed or moved are routed again.  Their
+    # wires go before the incremental global route ends, so that it routes
+    # them anew.  F4be rerouted every signal net instead, and its detailed
+    # route had not converged after 2 h 25 min.
+    set touched [touched_nets $block $masters_before $locations_before]
+    set rerouted [destroy_wires_for_reroute $block $touched]
+    global_route -end_incremental
+    utl::info FLW 401 "[llength $touched] nets touched by the repair, $rerouted wires destroyed for the reroute"
 
     detailed_route \
         -output_drc $build_dir/reports/6_3_eco_drc.rpt \
@@ -154,8 +114,12 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
 
     # Rerouted nets can break the antenna rule again
     for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin
+        set masters_before   [master_by_instance $block]
+        set locations_before [location_by_instance $block]
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -allow_congestion
         global_connect
+        set rerouted [destroy_wires_for_reroute $block [touched_nets $block $masters_before $locations_before]]
+        utl::info FLW 404 "antenna round [expr {$round + 1}]: $rerouted wires destroyed for the reroute"
         detailed_route \
             -output_drc $build_dir/reports/6_3_eco_drc.rpt \
             -droute_end_iter $drt_end_iteration \
