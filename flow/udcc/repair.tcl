@@ -14,24 +14,28 @@ proc master_by_instance {block} {
 }
 
 # Legalises the instances that repair added or resized, with every other
-# placed instance locked, and returns them
+# placed instance locked, and returns them.  Only the instances that it
+# locked itself are placed again afterwards: the taps are locked from the
+# floorplan on, and G1's repair on global routes, which placed every locked
+# instance again, let the antenna repair's legalisation move taps (575 cells
+# more than 15 um from a tap at sign-off).
 proc place_changed_cells {block before} {
     global npc_padding_masters
     set changed {}
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     set_placement_padding -masters $npc_padding_masters -left 1 -right 1
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     global_connect
     return $changed

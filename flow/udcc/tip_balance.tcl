@@ -256,20 +256,22 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         }
     }
 
-    # Only new and resized cells move
+    # Only new and resized cells move.  Only the cells locked here are
+    # placed again: the taps stay locked (G1 placed them again here, and
+    # later legalisations moved some of them).
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
             [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     set_placement_padding -masters $npc_padding_masters -left 1 -right 1
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     global_connect
     global_route -end_incremental -allow_congestion -congestion_iterations $grt_overflow_iterations
