@@ -3,17 +3,17 @@ udcc,bench_latency_cycles,10
 udcc,bench_mpixels_per_second,160
 udcc,bench_workload_end_ns,624000
 udcc,bench_workload_start_ns,184731
-udcc,cell_area_um2,1.18879e+06
+udcc,cell_area_um2,1.27837e+06
 udcc,core_area_um2,9.25864e+06
 udcc,die_area_um2,9.39626e+06
 udcc,excepted_endpoints,1036
 udcc,exceptions,15
-udcc,hold_slack_ns,0.011247
+udcc,hold_slack_ns,0.066915
 udcc,max_delays_ns,62.5
 udcc,multicycles,3
 udcc,period_ns,12.5
-udcc,power_mw,132.75
-udcc,setup_slack_ns,-3.43466
+udcc,power_mw,139.312
+udcc,setup_slack_ns,-0.483981
 udcc,synth_cells,69046
-udcc,timed_endpoints,66170
-udcc,wire_length_um,9.05276e+06
+udcc,timed_endpoints,66700
+udcc,wire_length_um,9.60365e+06
