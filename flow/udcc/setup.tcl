@@ -39,11 +39,11 @@ set abc_load_ff     5
 #   clock tree, cloned gates
 #   and hold buffers         1,144,400 um2 after the tree
 # The routed layout of run F3c held 1,228,800 um2 of cells and taps (45.37%
-# on a 4,238.0 x 2,118.9 um core).  The rebuilt pixel tree adds about 47,900
-# um2 of gate copies and buffers (trial T6), and the routed repair and the
-# antenna diodes about 20,000 more, so the core is sized for 1,300,000 um2:
-# about 4,302 x 2,151 um.
-set cell_area_um2      1300000
+# on a 4,238.0 x 2,118.9 um core).  Run G1r, with the rebuilt pixel tree,
+# the repair on the global routes and 17,963 antenna diodes, held 1,384,643
+# um2 and came out at 45.69% on a core sized for 1,300,000 um2, over the
+# band.  The core is now sized for G1r's cell area: about 4,347 x 2,173 um.
+set cell_area_um2      1385000
 set utilization_target 0.448
 set die_margin         10.0
 
