@@ -468,27 +468,35 @@ the clock gates, and the tree builder builds only the ``reg_clk`` tree:
    without a gate are grouped the same way behind a clkbuf_4 leaf buffer.
    An SRAM port gate stands beside its clock pin.
 2. Gates and leaf buffers are cut, apart from each other, into regions of
-   at most 20 within 150 um. One region buffer at the centre drives each.
+   at most 20 within 150 um.
 3. A clkbuf_16 at the pin drives the trunk to the band's centre. One spine
-   buffer for each column drives the wire to a quarter buffer halfway to
-   the column's point, which drives the group buffers of up to 12 tips
-   each. Each tip buffer stands at its group's point and drives its region
-   buffer. The trunk is routed at double width and spacing. Spine and
-   quarter nets carried the same rule up to run F3, but on the larger core
-   of run F4 the global router dropped it from them one net at a time,
-   each after a full round of overflow iterations, so they are routed at
-   single width.
-4. SRAM port tips hang from their column's quarter net, with a feed buffer
-   at least every 900 um on the way.
+   buffer for each column drives the wire to the column's point, which
+   drives the group buffers of up to 12 tips each. Each tip buffer stands
+   at its group's point and drives the wire to its region and the
+   region's gates and leaf buffers. The trunk is routed at double width
+   and spacing. Spine nets carried the same rule up to run F3, but on the
+   larger core of run F4 the global router dropped it from them one net
+   at a time, each after a full round of overflow iterations, so they are
+   routed at single width.
+4. SRAM port tips hang from their column's spine net, with a feed buffer
+   at least every 1,200 um on the way.
 5. Each tip is brought up to the latest tip's arrival: a tip at least
    0.35 ns early gets a second stage (up to four rounds), and its driver is
    sized between clkbuf_16 and clkbuf_8 where the slew at its loads stays
-   under 0.30 ns.
+   under 0.25 ns.
 
-Seven cells stand from the pin to a register: trunk, spine, quarter,
-group, tip and region buffer, then the gate or leaf buffer. The table
-gives the figures at ss_100C_1v60 without derates, before routing, on F3's
-placement (trials T4 and T6 of the run record, section 13). Insertion
+Up to run G1 a quarter buffer stood halfway on each spine, and a region
+buffer at each region's centre, driven by the tip buffer alone. Both were
+taken out after G1 (runs K7 and K8 of the run record, section 24): wire
+resistance hardly counts at these lengths, so a clkbuf_16's delay follows
+its input slew and load, and one stage over a long wire takes less than
+two over its halves.
+
+Five cells now stand from the pin to a register: trunk, spine, group and
+tip buffer, then the gate or leaf buffer. Up to G1 there were seven. The
+table below gives the figures of the seven-cell tree at ss_100C_1v60
+without derates, before routing, on F3's placement (trials T4 and T6 of
+the run record, section 13). Insertion
 delay and skew follow the definition of the project's clock-tree check
 (arrival at each register and macro clock pin less the arrival at the
 port). The clock-pin slew at tt was read on the global routes' RC.

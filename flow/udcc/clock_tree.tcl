@@ -8,9 +8,14 @@ set tree_ndr        clock_double
 set group_max_tips  12
 
 # Longest wire from a tip's point to its region or SRAM port gate before a
-# feed buffer is added on the way
+# feed buffer is added on the way.  At 900 um for the port tips, the gate
+# of u_stress_blue_odd's port 1 on run H1's core took two feed buffers and
+# set the balance target at placement, 0.14 ns above the latest band tip
+# (3.671 against 3.530 ns), and 1,124 second stages followed.  A feed
+# buffer's delay follows its input slew and load more than the wire's
+# resistance, so one feed on 1.2 mm takes less than two on 0.9 mm.
 set tip_reach_um    600.0
-set port_reach_um   900.0
+set port_reach_um   1200.0
 
 # A port tip's own buffer stands at most this far from its gate, and its
 # feed buffers share the rest of the way.  The port gates' clock pins were
@@ -20,9 +25,13 @@ set port_reach_um   900.0
 set port_tip_reach_um 600.0
 
 # Regions are halved until each holds at most tip_max_sinks sinks within
-# tip_max_span_um in each direction, but never below tip_min_sinks.  One
-# buffer at the region's centre drives its gates and leaf buffers, about
-# 0.2 pF in a dense region.
+# tip_max_span_um in each direction, but never below tip_min_sinks.  The
+# tip buffer drives the wire to its region and the region's gates and leaf
+# buffers, about 0.2 pF in a dense region.  Up to run G1 a region buffer
+# at the region's centre drove them, behind a tip buffer that drove it
+# alone: on the latest path of run K7 those two stages took 0.472 and
+# 0.405 ns for 0.054 and 0.123 pF, where Liberty at ss gives about 0.52
+# ns for one clkbuf_16 on both loads.
 set tip_max_sinks   20
 set tip_min_sinks   4
 set tip_max_span_um 150.0
@@ -44,7 +53,9 @@ set tip_stage_rounds 4
 set tip_tolerance_ns 0.02
 
 # A smaller tip buffer is kept only where the slew at its loads stays
-# under this limit with placement parasitics.  Global routes of run F3
+# under this limit with placement parasitics.  The loads are clock gates,
+# leaf buffers and the SRAM port gates; sign-off's 150 ps limit at tt
+# holds on the register clock pins behind them (14,401 on G1r).  Global routes of run F3
 # took a clkbuf_8 on 1 mm of tip wire to 1.26 ns.  At 0.30 ns the port
 # gates were left at 0.26 to 0.31 ns at ss, over the 0.25 ns that stands
 # for 150 ps at tt.
@@ -191,7 +202,7 @@ foreach iterm [$port_net getITerms] {
 }
 
 # SRAM port gates stand out in the macro rows, so each gets a tip of its
-# own and no region buffer.
+# own.
 set band_sinks {}
 set port_gates {}
 foreach sink $sinks {
@@ -239,14 +250,20 @@ foreach region $regions {
 # half is cut into two columns of equal width, and each column's tips are
 # halved across the longer side into groups of at most group_max_tips.
 # The trunk ends midway between the two inner column points.  There one
-# spine buffer for each column drives the wire to a quarter buffer midway
-# to its column point, and that one the wire on to the column point, where
+# spine buffer for each column drives the wire to the column point, where
 # one buffer for each group drives the wire to the group's mean point.
 # The group's tip buffers stand there, each driving the wire to its
-# region's buffer, so that no buffer drives much more than half a
-# millimetre of wire.  Eight buffers at the centre, each driving up to
-# 2 mm of branch and 21 tips, reached a slew of 1 ns on the global routes,
-# and spines of 1.3 mm without the quarter buffer 0.68 ns.
+# region and the region's sinks.  Eight buffers at the centre, each
+# driving up to 2 mm of branch and 21 tips, reached a slew of 1 ns on the
+# global routes.
+# Up to run G1 a quarter buffer stood midway on each spine.  The wire's
+# resistance hardly counts at these lengths (78 ohm/mm at double width),
+# so a clkbuf_16's delay follows its input slew and load, and two stages
+# over a spine take longer than one: G1's latest sink, in column 0, took
+# 0.628 ns in the spine and 0.681 ns in the quarter stage, 22 loads and
+# 0.348 pF (3.958 ns at placement, insertion 3.863 ns on G1r's routes).
+# Liberty at ss gives about 0.9 ns for one clkbuf_16 on the whole spine
+# (0.5 pF) and 0.75 ns for the group stage behind its slower slew.
 proc split_tips {tips members levels max_count} {
     if {[llength $members] <= $max_count && $levels <= 0} {
         return [list $members]
@@ -295,10 +312,10 @@ foreach half [split_tips $tips $band_tips 1 [llength $band_tips]] {
     }
 }
 
-# Each SRAM port tip hangs from the quarter net of the column nearest to
-# its gate, a group stage and a region stage short of the band tips,
-# because its gate stands in a macro row up to 2.4 mm from the column
-# point.  Fed from a group, the far port tips set the insertion delay of
+# Each SRAM port tip hangs from the spine net of the column nearest to
+# its gate, a group stage short of the band tips, because its gate stands
+# in a macro row up to 2.4 mm from the column point and the farther ones
+# take a feed buffer (13 of G1's 20).  Fed from a group, the far port tips set the insertion delay of
 # the whole tree.
 set port_tips [lrange [lsearch -all $tips *] $band_regions end]
 set column_ports [dict create]
@@ -342,15 +359,10 @@ proc build_tip {index input_net point reach {last_reach 0}} {
     set tip_net [tree_stage pix_clk_tip_$index 1 $tree_buffer $input_net {*}$point]
     lappend tree_nets $tip_net
     lappend tip_nets [$tip_net getName]
-    set sink_net $tip_net
-    if {$index < $band_regions} {
-        set sink_net [tree_stage pix_clk_region_$index 1 $tree_buffer $tip_net {*}[lindex $tips $index]]
-        lappend tree_nets $sink_net
-    }
     foreach sink [lindex $regions $index] {
         set iterm [lindex $sink 2]
         $iterm disconnect
-        $iterm connect $sink_net
+        $iterm connect $tip_net
     }
 }
 
@@ -361,14 +373,12 @@ set port_tip_reach [expr {round($port_tip_reach_um * $dbu)}]
 foreach column $columns column_index {0 1 2 3} {
     lassign $column column_point groups
     set spine_net [tree_stage pix_clk_spine_$column_index 1 $tree_buffer $trunk_net {*}$centre]
-    set quarter_net [tree_stage pix_clk_quarter_$column_index 1 $tree_buffer $spine_net \
-        {*}[midpoint $centre $column_point]]
-    lappend tree_nets $spine_net $quarter_net
+    lappend tree_nets $spine_net
 
     foreach members $groups group_index [lsearch -all $groups *] {
         set group_point [mean_of $tips $members]
         set group_net [tree_stage pix_clk_group_${column_index}_$group_index 1 $tree_buffer \
-            $quarter_net {*}$column_point]
+            $spine_net {*}$column_point]
         lappend tree_nets $group_net
         foreach index $members {
             build_tip $index $group_net $group_point $tip_reach
@@ -376,7 +386,7 @@ foreach column $columns column_index {0 1 2 3} {
     }
     if {[dict exists $column_ports $column_index]} {
         foreach index [dict get $column_ports $column_index] {
-            build_tip $index $quarter_net $column_point $port_reach $port_tip_reach
+            build_tip $index $spine_net $column_point $port_reach $port_tip_reach
         }
     }
 }
@@ -397,7 +407,7 @@ foreach column $columns column_index {0 1 2 3} {
 # The pix_clk tree is legalized and held firm while the tree builder builds
 # reg_clk, so that none of its buffers moves.  The tree builder is given
 # none of the pix_clk nets, because its root buffer in each tip's region
-# and the level below it took two stages where the region buffer takes one.
+# and the level below it took two stages where one buffer serves.
 set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 detailed_placement
 set tree_buffers {}
@@ -425,12 +435,12 @@ foreach inst $tree_buffers {
     $inst setPlacementStatus PLACED
 }
 
-# The trunk, spines and quarter nets take double width and spacing.  With
+# The trunk and spine nets take double width and spacing.  With
 # the rule on the 32 group nets as well, global routing dropped it from
 # group nets one at a time, each after a full round of overflow iterations.
 create_ndr -name $tree_ndr -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
 foreach net $tree_nets {
-    if {![regexp {^pix_clk_(trunk|spine|quarter)} [$net getName]]} continue
+    if {![regexp {^pix_clk_(trunk|spine)} [$net getName]]} continue
     assign_ndr -ndr $tree_ndr -net [$net getName]
 }
 

@@ -31,11 +31,12 @@ foreach {layer adjustment} $grt_layer_adjustments {
 set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 
 # Only the trunk keeps its double-width rule.  On the first route of the
-# larger core, the router dropped the rule from quarter and spine nets one
+# larger core, the router dropped the rule from spine nets (and from the
+# quarter nets that halved them up to run G1) one
 # at a time, each after a full round of overflow iterations (about 8
 # minutes a net), so it is taken off them before routing.
 foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^pix_clk_(spine|quarter)} [$net getName]]} {
+    if {[regexp {^pix_clk_spine} [$net getName]]} {
         $net setNonDefaultRule NULL
     }
 }

@@ -9,8 +9,9 @@
 # routes' parasitics, by its driver's size and by one second stage more or
 # fewer a round, towards the slowest tip at its fastest.  The balance
 # evens the tips only: the slowest tip sets the target and keeps its delay.
-# A clkbuf_8 stays only where its loads' slew is under 0.25 ns at ss, the
-# counterpart of the 150 ps clock-pin limit at tt.
+# A clkbuf_8 stays only where its loads' slew is under 0.25 ns at ss.  The
+# loads are clock gates and leaf buffers; the 150 ps clock-pin limit at tt
+# holds on the register pins behind them.
 set balance_buffers      {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set balance_stage        sky130_fd_sc_hd__clkbuf_16
 set balance_slew_ns      0.25

@@ -1,12 +1,13 @@
 # ============================================================================
-# tree_reroute.tcl : detoured pix_clk spine and quarter nets routed again
+# tree_reroute.tcl : detoured pix_clk spine nets routed again
 # ============================================================================
 
 # Met3 is full across the central band, where the pipeline's buses run from
-# west to east, so the router can take a spine or quarter net of the tree
-# around it.  On the first real run with the south gap pin, pix_clk_spine_3
-# and pix_clk_quarter_3 were routed 1,076 and 1,056 um for spans of 625 and
-# 658 um, which made column 3 0.26 ns late.  Neither a same-width
+# west to east, so the router can take a spine net of the tree around it.
+# On the first real run with the south gap pin, the two halves of column
+# 3's spine (a quarter buffer stood midway up to run G1) were routed 1,076
+# and 1,056 um for spans of 625 and 658 um, which made column 3 0.26 ns
+# late.  Neither a same-width
 # non-default rule (routed first) nor -resistance_aware changed their routes.
 # A detoured net is therefore taken off with every signal net that runs on
 # met3 through its box, routed alone, and the signal nets are routed after
@@ -53,7 +54,7 @@ proc reroute_pin_box {net} {
 set dbu [$reroute_block getDbUnitsPerMicron]
 set detoured {}
 foreach net [$reroute_block getNets] {
-    if {![regexp {^pix_clk_(spine|quarter)_\d+$} [$net getName]]} continue
+    if {![regexp {^pix_clk_spine_\d+$} [$net getName]]} continue
     lassign [reroute_pin_box $net] x_min y_min x_max y_max
     set span [expr {($x_max - $x_min) + ($y_max - $y_min)}]
     set routed [reroute_guide_length $net]
