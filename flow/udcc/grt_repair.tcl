@@ -86,13 +86,46 @@ estimate_parasitics -global_routing
 report_repair_state "on global routes after repair"
 
 # The repair's own incremental routes keep the overflow left, as above.
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin -allow_congestion} message]} {
+# Diodes only: the detailed router does not keep a jumper, which is only a
+# short stretch of a higher layer in the net's guides.  G1's repair here
+# put in 3,420 jumpers and 17,963 diodes and left 54 antenna nets on the
+# global routes, but its detailed routes broke the rule on 456 nets, 328
+# of them without a diode.  A diode at the gate (0.43 um2 of diffusion)
+# raises the side-area limit on every metal layer from 400 to about 2,770
+# (the technology LEF's PWL), whatever route the router takes.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin -diode_only -allow_congestion} message]} {
     global_connect
     route_again "antenna repair stopped ($message)"
 }
 global_connect
 estimate_parasitics -global_routing
 report_repair_state "on global routes after antenna repair"
+
+# The diodes load the nets that they protect: in run G1 they took this
+# stage's view from 3 slew and 0 capacitance misses to 247 and 17, and
+# setup from -0.539 to -0.667 ns, and the routed block read 320 and 35.
+# Drivers are therefore sized and buffered again with the diodes in, with
+# a wider margin than the first pass, and the new nets are routed by an
+# incremental route and given diodes of their own where they need them.
+set before [master_by_instance $block]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -skip_last_gasp
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 2
+global_route -start_incremental
+set changed [place_changed_cells $block $before]
+utl::info FLW 246 "[llength $changed] instances added or resized on global routes after the diodes"
+if {[catch {global_route -end_incremental -allow_congestion -congestion_iterations $grt_overflow_iterations} message]} {
+    route_again "the incremental route after the diodes stopped ($message)"
+}
+estimate_parasitics -global_routing
+report_repair_state "on global routes after the second repair"
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin $antenna_margin -diode_only -allow_congestion} message]} {
+    global_connect
+    route_again "the second antenna repair stopped ($message)"
+}
+global_connect
+estimate_parasitics -global_routing
+report_repair_state "on global routes after the second antenna repair"
 check_antennas -report_file $build_dir/reports/6_1_repair_antennas.rpt
 check_placement -verbose
 
