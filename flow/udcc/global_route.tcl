@@ -30,16 +30,14 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 
-# Only the trunk keeps its double-width rule.  On the first route of the
-# larger core, the router dropped the rule from spine nets (and from the
-# quarter nets that halved them up to run G1) one
-# at a time, each after a full round of overflow iterations (about 8
-# minutes a net), so it is taken off them before routing.
-foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^pix_clk_spine} [$net getName]]} {
-        $net setNonDefaultRule NULL
-    }
-}
+# The trunk and spine nets keep their double-width rule.  On the first
+# route of the larger core (run F4) the router had dropped the rule from
+# spine and quarter nets one at a time, each after a full round of overflow
+# iterations (about 8 minutes a net), so up to run H1 it was taken off the
+# spines before routing.  The first route now has no overflow, and on H1's
+# tree the single-width spines' resistance made the group buffers behind
+# them slow: the latest sink on global routes came at 3.876 ns with the
+# rule off and at 3.514 ns with it kept (run K9), each before the balance.
 
 # The route is taken after a bounded number of overflow iterations, which
 # take a minute or more each at this size, and the overflow left is

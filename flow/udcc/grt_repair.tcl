@@ -107,6 +107,12 @@ report_repair_state "on global routes after antenna repair"
 # Drivers are therefore sized and buffered again with the diodes in, with
 # a wider margin than the first pass, and the new nets are routed by an
 # incremental route and given diodes of their own where they need them.
+# After the antenna repair's own incremental routes, repair_design stopped
+# with EST-0104 (inconsistent parasitics state) in run H1, so every net is
+# routed again first; with diodes only, no jumper is lost.
+route_again "ahead of the repair after the diodes"
+estimate_parasitics -global_routing
+report_repair_state "on global routes after the diodes, routed again"
 set before [master_by_instance $block]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -skip_last_gasp
