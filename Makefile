@@ -27,7 +27,7 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   4_place.odb          repaired and legal placement
 #   5_cts.odb            scan chains, clock trees, setup and hold repair
 #   6_1_grt.odb          global routes, the tree's reroute and balance
-#   6_1_repair.odb       repair on the global routes, antenna diodes and jumpers
+#   6_1_repair.odb       repair on the global routes and antenna diodes
 #   6_2_route.odb        detailed routes
 #   6_3_eco.odb          repair of the routed block where it misses
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it

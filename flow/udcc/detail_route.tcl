@@ -20,7 +20,7 @@ detailed_route \
     -drc_report_iter_step 10 \
     -verbose 1
 
-# Antenna diodes and jumpers go in on the global routes (grt_repair.tcl);
+# Antenna diodes go in on the global routes (grt_repair.tcl);
 # the nets that still break the rule here get diodes at the routed repair
 # (eco.tcl).
 check_antennas -report_file $build_dir/reports/6_2_antennas.rpt

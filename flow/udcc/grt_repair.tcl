@@ -42,11 +42,11 @@ set grt_repair_tns   30
 # Drivers are therefore sized and buffered again, and setup and hold
 # repaired, on the global routes, and the repaired nets are routed again
 # by an incremental route that keeps any overflow left, as the tree's
-# reroute does.  Antenna diodes and jumpers follow, and the antenna
+# reroute does.  Antenna diodes follow, and the antenna
 # repair's own incremental routes keep the overflow too: without that
 # they stopped on it in run F4ba (GRT-0232).  Where an incremental route
 # stops all the same, every net is routed again from the start, which
-# keeps the diodes but not the jumpers.
+# keeps the diodes.
 # The shift mode times the reset pins as tester inputs, with hold, so
 # their hold is repaired here as after the tree.
 unset_path_exceptions -hold -from [get_ports pix_rst_n]
@@ -100,26 +100,27 @@ if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin
 global_connect
 estimate_parasitics -global_routing
 report_repair_state "on global routes after antenna repair"
+# Kept for a restart of the steps below
+write_db $build_dir/6_1_repair_antennas.odb
 
 # The diodes load the nets that they protect: in run G1 they took this
 # stage's view from 3 slew and 0 capacitance misses to 247 and 17, and
 # setup from -0.539 to -0.667 ns, and the routed block read 320 and 35.
 # Drivers are therefore sized and buffered again with the diodes in, with
-# a wider margin than the first pass, and the new nets are routed by an
-# incremental route and given diodes of their own where they need them.
-# After the antenna repair's own incremental routes, repair_design stopped
-# with EST-0104 (inconsistent parasitics state) in run H1, so every net is
-# routed again first; with diodes only, no jumper is lost.
-route_again "ahead of the repair after the diodes"
-estimate_parasitics -global_routing
-report_repair_state "on global routes after the diodes, routed again"
+# a wider margin than the first pass, and hold is repaired again; the new
+# nets are routed by an incremental route and given diodes of their own
+# where they need them.  After the antenna repair, repair_design on
+# global-route parasitics stopped with EST-0104 (inconsistent parasitics
+# state) in run H1, also after every net had been routed again, so this
+# pass works on placement estimates inside the incremental route, as the
+# routed repair does (eco.tcl), and setup is left to the first pass.
 set before [master_by_instance $block]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -skip_last_gasp
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 2
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 2
 set changed [place_changed_cells $block $before]
-utl::info FLW 246 "[llength $changed] instances added or resized on global routes after the diodes"
+utl::info FLW 246 "[llength $changed] instances added or resized on placement estimates after the diodes"
 if {[catch {global_route -end_incremental -allow_congestion -congestion_iterations $grt_overflow_iterations} message]} {
     route_again "the incremental route after the diodes stopped ($message)"
 }
