@@ -57,55 +57,43 @@ utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns,
 set antenna_nets [check_antennas]
 utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
 
+# The round keeps every routed wire.  Up to run G1e it destroyed the wires
+# of each net on a new, resized or moved cell and of each net whose wire
+# holds an extended point, 6,972 nets on G1's route, and the detailed
+# route met 820,531 violations at 60% of its first pass.  A side run on
+# G1's route that only inserted diodes (456 antenna nets, margin 30%) and
+# ran the detailed router on the kept wires met 22,732 violations after
+# its first pass and 0 after 13, in 59 minutes at 6 threads, with no
+# DRT-1010, and left 125 antenna nets (run record, section 24).
 if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
     set block [ord::get_db_block]
-    set masters_before   [master_by_instance $block]
-    set locations_before [location_by_instance $block]
 
-    # Diodes for the nets that the routed wires break, placed before the
-    # repair so that the reroute below routes them too
     if {$antenna_nets} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_eco_margin -allow_congestion
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -diode_only
         global_connect
     }
 
-    # Setup repair is bounded to the worst endpoints, so that few cells move
-    # Long routed nets left small drivers with slews of up to 3.8 ns (run
-    # F3 at global route), so drivers are sized and buffered before the
-    # timing repair.
-    set before [master_by_instance $block]
-    global_route -start_incremental
-    if {$slew_misses || $cap_misses} {
-        repair_design -slew_margin 10 -cap_margin 10
+    # Setup repair is bounded to the worst endpoints, so that few cells
+    # move.  Long routed nets left small drivers with slews of up to 3.8 ns
+    # (run F3 at global route), so drivers are sized and buffered before
+    # the timing repair.  The incremental global route gives the nets that
+    # the repair makes their guides.
+    if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses} {
+        set before [master_by_instance $block]
+        global_route -start_incremental
+        if {$slew_misses || $cap_misses} {
+            repair_design -slew_margin 10 -cap_margin 10
+        }
+        if {$setup_slack < $setup_eco_target} {
+            repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
+        }
+        if {$hold_slack < $hold_eco_target} {
+            repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
+        }
+        set changed [place_changed_cells $block $before]
+        global_route -end_incremental -allow_congestion
+        utl::info FLW 401 "[llength $changed] instances added or resized by the routed repair"
     }
-    if {$setup_slack < $setup_eco_target} {
-        repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
-    }
-    if {$hold_slack < $hold_eco_target} {
-        repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
-    }
-    place_changed_cells $block $before
-
-    # Nets that the repair made have no extracted parasitics, so their new
-    # drivers were sized against their pins alone (F3e: a buffer driving
-    # 269 fF at a slew of 4.9 ns).  Slew and capacitance are repaired again
-    # on placement estimates, since the global routes of nets that gained a
-    # diode do not reach every pin (RSZ-0074).
-    estimate_parasitics -placement
-    set before [master_by_instance $block]
-    repair_design -slew_margin 10 -cap_margin 10
-    place_changed_cells $block $before
-    utl::info FLW 403 [format "%d slew and %d capacitance misses on placement estimates" \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-
-    # Only the nets whose pins changed or moved are routed again.  Their
-    # wires go before the incremental global route ends, so that it routes
-    # them anew.  F4be rerouted every signal net instead, and its detailed
-    # route had not converged after 2 h 25 min.
-    set touched [touched_nets $block $masters_before $locations_before]
-    set rerouted [destroy_wires_for_reroute $block $touched]
-    global_route -end_incremental
-    utl::info FLW 401 "[llength $touched] nets touched by the repair, $rerouted wires destroyed for the reroute"
 
     detailed_route \
         -output_drc $build_dir/reports/6_3_eco_drc.rpt \
@@ -114,12 +102,9 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
 
     # Rerouted nets can break the antenna rule again
     for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-        set masters_before   [master_by_instance $block]
-        set locations_before [location_by_instance $block]
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -diode_only
         global_connect
-        set rerouted [destroy_wires_for_reroute $block [touched_nets $block $masters_before $locations_before]]
-        utl::info FLW 404 "antenna round [expr {$round + 1}]: $rerouted wires destroyed for the reroute"
+        utl::info FLW 404 "antenna round [expr {$round + 1}] of the routed repair"
         detailed_route \
             -output_drc $build_dir/reports/6_3_eco_drc.rpt \
             -droute_end_iter $drt_end_iteration \

@@ -166,14 +166,12 @@ set grt_layer_adjustments {
 # Overflow fell from 590 after 5 iterations to 425 after 30 (run F1c), at
 # about a minute each, so the route is taken after 10
 set grt_overflow_iterations 10
-# Antenna diodes go in on the routed wires of the routed repair stage, ahead
-# of its full reroute, so that one detailed route serves both: a round
-# after detailed routing, with its own reroute, took 2 h 10 min on F2c.
-# The reroute changes the wires that the check reads, so that repair keeps
-# a wider margin than the rounds after the reroute.  ANTENNA_ROUNDS
-# overrides the number of those rounds for a run that has to end sooner,
-# and the run record says so.
-set antenna_eco_margin      50
+# Antenna diodes go in on the global routes (grt_repair.tcl) and, for the
+# nets that the routed wires still break, in the routed repair (eco.tcl),
+# each with this margin on the rule's ratio.  The routed repair's first
+# round shares its detailed route with the timing repair; ANTENNA_ROUNDS
+# sets the number of rounds after it, each with a detailed route of its
+# own, and the run record says where a run changed it.
 set antenna_margin          30
 set antenna_rounds          1
 if {[info exists ::env(ANTENNA_ROUNDS)]} {
