@@ -135,9 +135,11 @@ Die                                        3,933 x 1,977  formula, um
 The measured area replaces the estimate. The trial netlist of 69,362 cells
 synthesizes to 0.79 mm2 of standard cells. Sized for A_c = 1.04 mm2, its
 placed cells and taps came to 1.090 mm2 (45.32%, run P3), and with the
-clock tree and hold buffers to 1.144 mm2 (46.0%, run F1a). The flow now
-sizes the core for A_c = 1.30 mm2 at u = 0.448, which gives a core of
-4,303.30 x 2,151.52 um and a die of 4,323.5 x 2,173.3 um. The width is
+clock tree and hold buffers to 1.144 mm2 (46.0%, run F1a). Sized for
+A_c = 1.30 mm2, the routed layout of run G1r held 1.385 mm2 of cells,
+taps and 17,963 antenna diodes (45.69%, over the band). The flow now
+sizes the core for A_c = 1.385 mm2 at u = 0.448, which gives a core of
+4,347.00 x 2,173.28 um and a die of 4,367.24 x 2,195.04 um. The width is
 rounded up to the site grid: a core a hair narrower than twice its height
 made global placement choose bins twice as wide as tall, and its wire
 length grew by 9% (run F4). Section 13 gives the figures of the frozen RTL
