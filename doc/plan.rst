@@ -475,11 +475,12 @@ the clock gates, and the tree builder builds only the ``reg_clk`` tree:
    buffer for each column drives the wire to the column's point, which
    drives the group buffers of up to 12 tips each. Each tip buffer stands
    at its group's point and drives the wire to its region and the
-   region's gates and leaf buffers. The trunk is routed at double width
-   and spacing. Spine nets carried the same rule up to run F3, but on the
-   larger core of run F4 the global router dropped it from them one net
-   at a time, each after a full round of overflow iterations, so they are
-   routed at single width.
+   region's gates and leaf buffers. The trunk and the spines are routed
+   at double width and spacing. From run F4 to run H1's first global
+   route the spines were routed at single width, because on F4's first
+   route the global router had dropped the rule from them one net at a
+   time, each after a full round of overflow iterations; the first route
+   now has no overflow, and the rule stands (run K9).
 4. SRAM port tips hang from their column's spine net, with a feed buffer
    at least every 1,200 um on the way.
 5. Each tip is brought up to the latest tip's arrival: a tip at least
@@ -535,9 +536,15 @@ cleared corridor, and each tip is balanced once more on the global
 routes' parasitics. On global routes of F4b's netlist (run K6) this tree
 gives 3.889 ns of insertion delay and 0.479 ns of skew at ss, so skew is
 met and insertion delay misses by 0.39 ns. Even at placement the tree
-reads 3.65 ns, so the target needs one stage fewer, for example spine
-buffers that drive the group buffers directly. The tree of K6 has not been
-routed in detail.
+read 3.65 ns. Routed in run G1, the seven-cell tree gave 3.863 ns and
+0.437 ns at ss.
+
+The five-cell tree balanced to 3.462 ns at placement on G1's placement
+(run K8, against 3.926 ns for G1's own tree), and to 3.457 ns on H1's
+larger core once the SRAM port tips took at most one feed buffer. On
+H1's global routes its latest sink came at 3.514 ns before the balance
+with the spines at double width (run K9), against 3.876 ns with them at
+single width, and at 3.536 ns after it, with the earliest at 3.077 ns.
 
 7.2 Register clock
 ------------------
@@ -687,32 +694,36 @@ the locked cell setting of 74,000, and the outline follows the measured area
 The RTL is frozen at commit 2b7d071, whose ranks were shortened after the
 placed trial run P3. After freeze, an RTL change needs a reason from a
 report, a review or a failing test. The table gives the measured size of
-the frozen RTL on the present outline (run F4b of the run record, after
-the clock tree and hold repair).
+the frozen RTL on the present outline (run H1 of the run record, after the
+clock tree and hold repair, and after the repair on the global routes).
 
 ==========================================  ==============  ==================
 Quantity                                    Value           Source
 ==========================================  ==============  ==================
-synthesized cells                           69,056          Yosys, run F4b
-registers                                   14,401          OpenROAD, run F4b
-placed cells after the tree, taps aside     88,629          OpenROAD, run F4b
-taps                                        84,902          OpenROAD, run F4b
-standard cells and taps                     1.295 mm2       OpenROAD, run F4b
-core                                        4,303.30 x      formula, A_c =
-                                            2,151.52 um     1.30 mm2
-utilization                                 44.72%          OpenROAD, run F4b
+synthesized cells                           69,056          Yosys, run G1
+registers                                   14,401          scan chains, run H1
+placed cells after the tree, taps aside     89,054          DEF, run H1
+taps                                        87,541          DEF, run H1
+standard cells and taps after the tree      1.315 mm2       check_floorplan.py,
+                                                            run H1
+core                                        4,347.00 x      formula, A_c =
+                                            2,173.28 um     1.385 mm2
+utilization after the tree                  44.04%          check_floorplan.py,
+                                                            run H1
+utilization with the 21,196 antenna         44.71%          check_floorplan.py,
+diodes, after the repair on global routes                   run H1
 ==========================================  ==============  ==================
 
-The frozen outline is the present one, a 2:1 core sized for A_c = 1.30 mm2
-at u = 0.448. It was first sized for 1.18 mm2, on which the frozen design
-came to 44.95% after the tree (run F2b) and its routed layout to 45.37%
-(run F3c). The rebuilt pixel tree then added about 47,900 um2 of gate
-copies and buffers, and the antenna diodes of the routed repair add about
-40,800 um2 more (16,320 diodes in trial ecoant of the run record), which
-would have taken the block over the band. On the present outline the
-design lands at 44.72% after the tree, and the diodes and the routed
-repair are expected to take it to about 45.2%. The core's width is
-rounded up to at least twice its height (section 4.1).
+The frozen outline is the present one, a 2:1 core sized for A_c = 1.385
+mm2 at u = 0.448. It was first sized for 1.18 mm2, on which the frozen
+design came to 44.95% after the tree (run F2b) and its routed layout to
+45.37% (run F3c). The rebuilt pixel tree then added about 47,900 um2 of
+gate copies and buffers, and the outline for 1.30 mm2 took it to 44.72%
+after the tree (run F4b), but the antenna diodes took G1's routed layout
+to 45.69%, over the band. Sized for G1r's cell area, the core holds H1 at
+44.04% after the tree and 44.71% with its diodes; H1 has no routed figure
+yet. The core's width is rounded up to at least twice its height (section
+4.1).
 
 Two changes followed the freeze, each with its reason, and neither changes
 the logic of the frozen RTL:

@@ -86,7 +86,7 @@ estimate_parasitics -global_routing
 report_repair_state "on global routes after repair"
 
 # The repair's own incremental routes keep the overflow left, as above.
-# Diodes only: the detailed router does not keep a jumper, which is only a
+# Diodes only: the detailed router need not keep a jumper, which is only a
 # short stretch of a higher layer in the net's guides.  G1's repair here
 # put in 3,420 jumpers and 17,963 diodes and left 54 antenna nets on the
 # global routes, but its detailed routes broke the rule on 456 nets, 328

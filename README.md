@@ -37,17 +37,20 @@ Closed:
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
 - The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder. G1r, its route finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole, in both modes at all three corners (SIGNOFF FAIL: 25 checks pass; placement, antenna, slack and electrical fail; runs/signoff.csv). Every failing item is listed in signoff/pending with its figure. The list was written after the run, which therefore reads FAIL rather than OPEN.
 - Global routing nearly without overflow: 77 on G1's first route (3D total; 2 congested gcells in the router's report), against 558 on K6. Both rows' top faces and every column's side faces now stand on gcell edges, and the placement density is 0.25 (run G0, section 23).
-- Repair on the global routes, and antenna repair there with jumpers and diodes, as a stage of its own (`make grt-repair`). On G1 it took WNS from -1.400 to -0.539 ns and the slew misses from 1,070 to 3, and the antenna nets on the global routes to 54.
+- Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24), against 77 on G1's.
+- Repair on the global routes, and antenna repair there with diodes only, as a stage of its own (`make grt-repair`), with a second repair on placement estimates after the diodes. On H1 it took WNS from -1.105 to -0.245 ns and the slew misses from 865 to 2; the 21,196 diodes then brought back 221 slew misses and the second repair left 20, at WNS -0.265 ns, with 31 antenna nets on the global routes and utilization 44.71% (G1: -0.667 ns, 247 slew misses, 54 antenna nets, 45.69%).
+- A pixel tree two cells shorter: spine buffers drive the column points, tip buffers drive their regions, and SRAM port tips take at most one feed buffer. At placement it balances to 3.462 ns on G1's placement (run K8; G1's own tree 3.926 ns) and to 3.457 ns on H1's; on H1's global routes its latest sink comes at 3.536 ns and the earliest at 3.077 ns (G1: 4.159 and 3.734 ns).
+- The core is sized for G1r's cell area: 4,347.00 x 2,173.28 um.
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, the south gap, chain completeness and balance; pin order of the hand-off views.
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open (signoff/pending holds one row for each failing item of G1r):
-- Setup misses by 0.484 ns on 119 endpoints, and 320 pins exceed the slew limit at ss, on G1r, which has no routed repair. The antenna diodes inserted after the repair on the global routes brought back 247 slew misses there, and no later stage repairs them before detailed routing.
-- 456 nets break an antenna rule on the routed wires, against 54 on the global routes.
-- The routed repair does not reach a routed layout. Rerouting only the nets that it touches (G1e: 8,480 diodes, 6,972 nets rerouted) met 820,531 violations at 60% of the first pass and was stopped; the same on F4b's route met 282,428 at 30%. The detailed router also stops with DRT-1010 on wires that it wrote itself with extended points, so those nets have to be rerouted too. G1's own route from scratch, with 17,963 diodes, converged in 1 h 51 min, so the next step is a repair ahead of detailed routing with the margin kept for the diodes, or a full reroute after it.
-- The taps moved: the tip balance at global route and the repairs' legalisation placed the locked taps again, and the antenna repair's legalisation moved 1,275 of them, leaving 575 cells more than 15 um from a tap. Commit ba97265 fixes the steps; it has not been run.
-- Utilization is 45.69% with the diodes, over the band. The core was sized for about 20,000 um2 of diodes; these take about 45,000 um2.
-- Clock insertion delay is 3.863 ns at ss against 3.5 ns; skew is met (0.437 ns). The tree needs one stage fewer: the trunk and quarter buffers run at 0.47 to 0.53 ns of slew at placement, and every branch has its balance tip stage.
+- Setup misses by 0.484 ns on 119 endpoints, and 320 pins exceed the slew limit at ss, on G1r, which has no routed repair. The antenna diodes inserted after the repair on the global routes brought back 247 slew misses there. The repair on global routes now repairs again after the diodes (H1: 20 slew and 9 capacitance misses and WNS -0.265 ns on global routes at the stage's end); no routed layout of that flow has been signed off.
+- 456 nets break an antenna rule on G1r's routed wires, against 54 on the global routes. 328 of them had no diode; the likely cause is the global router's jumpers, which stand only as a stretch of a higher layer in a net's guides and which the detailed router need not follow. The antenna repair on global routes now inserts diodes only (H1: 31 nets left on the global routes); H1's routed count is not yet measured.
+- The routed repair (`make eco`) now keeps every routed wire (commit 00947a4). Measured only by a side run of its antenna step on G1's route (G1a: 2,245 diodes, the router at 0 violations after 13 passes in 59 min, 456 antenna nets down to 125); the stage itself, with its timing repair and incremental global route, has not run. Its earlier form, which destroyed the wires of every touched net, did not converge (G1e: 820,531 violations at 60% of the first pass).
+- The taps moved on G1r: the tip balance at global route and the repairs' legalisation placed the locked taps again, and the antenna repair's legalisation moved 1,275 of them, leaving 575 cells more than 15 um from a tap. With commit ba97265, none of H1's 87,541 taps moved from the floorplan to the end of the repair on the global routes (all still FIXED); the sign-off's tap check has not run on H1.
+- Utilization is 45.69% on G1r, over the band. The core was sized for about 20,000 um2 of diodes; these took about 45,000 um2. The core is now sized for G1r's cell area, and H1 reads 44.04% after the tree and 44.71% after the repair on the global routes with its 21,196 diodes (`check_floorplan.py` on the stages' DEFs); its final figure is not yet measured.
+- Clock insertion delay is 3.863 ns at ss on G1r against 3.5 ns; skew is met (0.437 ns). The shorter tree reads 3.536 ns and 0.459 ns on H1's global routes, where G1's tree read 4.159 ns and came out 0.30 ns lower once routed and extracted; the routed figure is not yet measured.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 45 s together in the sign-off run, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
