@@ -545,6 +545,8 @@ larger core once the SRAM port tips took at most one feed buffer. On
 H1's global routes its latest sink came at 3.514 ns before the balance
 with the spines at double width (run K9), against 3.876 ns with them at
 single width, and at 3.536 ns after it, with the earliest at 3.077 ns.
+Routed and extracted (H1r), the project's clock-tree check reads 3.319 ns
+of insertion delay and 0.537 ns of skew at ss, within both targets.
 
 7.2 Register clock
 ------------------
@@ -721,8 +723,8 @@ design came to 44.95% after the tree (run F2b) and its routed layout to
 gate copies and buffers, and the outline for 1.30 mm2 took it to 44.72%
 after the tree (run F4b), but the antenna diodes took G1's routed layout
 to 45.69%, over the band. Sized for G1r's cell area, the core holds H1 at
-44.04% after the tree and 44.71% with its diodes; H1 has no routed figure
-yet. The core's width is rounded up to at least twice its height (section
+44.04% after the tree and 44.71% with its diodes, which is also the figure
+of its routed layout H1r. The core's width is rounded up to at least twice its height (section
 4.1).
 
 Two changes followed the freeze, each with its reason, and neither changes

@@ -36,21 +36,21 @@ Closed:
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
 - The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder. G1r, its route finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole, in both modes at all three corners (SIGNOFF FAIL: 25 checks pass; placement, antenna, slack and electrical fail; runs/signoff.csv). Every failing item is listed in signoff/pending with its figure. The list was written after the run, which therefore reads FAIL rather than OPEN.
-- Global routing nearly without overflow: 77 on G1's first route (3D total; 2 congested gcells in the router's report), against 558 on K6. Both rows' top faces and every column's side faces now stand on gcell edges, and the placement density is 0.25 (run G0, section 23).
-- Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24), against 77 on G1's.
+- Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24), against 77 on G1's and 558 on K6's. Both rows' top faces and every column's side faces stand on gcell edges, and the placement density is 0.25 (run G0, section 23).
 - Repair on the global routes, and antenna repair there with diodes only, as a stage of its own (`make grt-repair`), with a second repair on placement estimates after the diodes. On H1 it took WNS from -1.105 to -0.245 ns and the slew misses from 865 to 2; the 21,196 diodes then brought back 221 slew misses and the second repair left 20, at WNS -0.265 ns, with 31 antenna nets on the global routes and utilization 44.71% (G1: -0.667 ns, 247 slew misses, 54 antenna nets, 45.69%).
 - A pixel tree two cells shorter: spine buffers drive the column points, tip buffers drive their regions, and SRAM port tips take at most one feed buffer. At placement it balances to 3.462 ns on G1's placement (run K8; G1's own tree 3.926 ns) and to 3.457 ns on H1's; on H1's global routes its latest sink comes at 3.536 ns and the earliest at 3.077 ns (G1: 4.159 and 3.734 ns).
-- The core is sized for G1r's cell area: 4,347.00 x 2,173.28 um.
+- The core is sized for G1r's cell area: 4,347.00 x 2,173.28 um. H1 is G1's netlist on this core with the changes above, built from the floorplan to GDS by the stage scripts (section 24).
 - The project's own checks, each with a failing case that CI runs: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset simulation; scan flush through all chains; floorplan, pins, layers, the south gap, chain completeness and balance; pin order of the hand-off views.
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open (signoff/pending holds one row for each failing item of G1r):
-- Setup misses by 0.484 ns on 119 endpoints, and 320 pins exceed the slew limit at ss, on G1r, which has no routed repair. The antenna diodes inserted after the repair on the global routes brought back 247 slew misses there. The repair on global routes now repairs again after the diodes (H1: 20 slew and 9 capacitance misses and WNS -0.265 ns on global routes at the stage's end); no routed layout of that flow has been signed off.
-- 456 nets break an antenna rule on G1r's routed wires, against 54 on the global routes. 328 of them had no diode; the likely cause is the global router's jumpers, which stand only as a stretch of a higher layer in a net's guides and which the detailed router need not follow. The antenna repair on global routes now inserts diodes only (H1: 31 nets left on the global routes); H1's routed count is not yet measured.
-- The routed repair (`make eco`) now keeps every routed wire (commit 00947a4). Measured only by a side run of its antenna step on G1's route (G1a: 2,245 diodes, the router at 0 violations after 13 passes in 59 min, 456 antenna nets down to 125); the stage itself, with its timing repair and incremental global route, has not run. Its earlier form, which destroyed the wires of every touched net, did not converge (G1e: 820,531 violations at 60% of the first pass).
+- Setup misses by 0.484 ns on 119 endpoints, and 320 pins exceed the slew limit at ss, on G1r, which has no routed repair. The antenna diodes inserted after the repair on the global routes brought back 247 slew misses there. The repair on global routes now repairs again after the diodes (H1: 20 slew and 9 capacitance misses and WNS -0.265 ns on global routes at the stage's end); H1r, routed by that flow, has not been signed off.
+- 456 nets break an antenna rule on G1r's routed wires, against 54 on the global routes. 328 of them had no diode; the likely cause is the global router's jumpers, which stand only as a stretch of a higher layer in a net's guides and which the detailed router need not follow. The antenna repair on global routes now inserts diodes only (H1: 31 nets left on the global routes); H1r's routed wires break the rule on 346 nets (the router's check).
+- The routed repair (`make eco`) now keeps every routed wire (commit 00947a4). Measured only by a side run of its antenna step on G1's route (G1a: 2,245 diodes, the router at 0 violations after 13 passes in 59 min, 456 antenna nets down to 125); the stage itself, with its timing repair and incremental global route, ran on G1's route (G1f: 2,245 diodes, 271 cells added or resized) and its detailed route stopped with DRT-1010 (non-orthogonal wires, near the moved cells). The timing repair's moved and resized cells need their nets' wires destroyed again, without the reroute of every net with extended points that stalled G1e; that has not been run, so `make eco` fails where timing repair runs. Its earlier form, which destroyed the wires of every touched net, did not converge (G1e: 820,531 violations at 60% of the first pass).
 - The taps moved on G1r: the tip balance at global route and the repairs' legalisation placed the locked taps again, and the antenna repair's legalisation moved 1,275 of them, leaving 575 cells more than 15 um from a tap. With commit ba97265, none of H1's 87,541 taps moved from the floorplan to the end of the repair on the global routes (all still FIXED); the sign-off's tap check has not run on H1.
-- Utilization is 45.69% on G1r, over the band. The core was sized for about 20,000 um2 of diodes; these took about 45,000 um2. The core is now sized for G1r's cell area, and H1 reads 44.04% after the tree and 44.71% after the repair on the global routes with its 21,196 diodes (`check_floorplan.py` on the stages' DEFs); its final figure is not yet measured.
-- Clock insertion delay is 3.863 ns at ss on G1r against 3.5 ns; skew is met (0.437 ns). The shorter tree reads 3.536 ns and 0.459 ns on H1's global routes, where G1's tree read 4.159 ns and came out 0.30 ns lower once routed and extracted; the routed figure is not yet measured.
+- Utilization is 45.69% on G1r, over the band. The core was sized for about 20,000 um2 of diodes; these took about 45,000 um2. The core is now sized for G1r's cell area, and H1 reads 44.04% after the tree and 44.71% after the repair on the global routes with its 21,196 diodes (`check_floorplan.py` on the stages' DEFs); H1r's routed layout reads 44.71%, inside the band.
+- Clock insertion delay is 3.863 ns at ss on G1r against 3.5 ns; skew is met (0.437 ns). The shorter tree reads 3.319 ns and 0.537 ns on H1r's routed and extracted layout (`make check-clock-tree`), which meets both; sign-off has not run on H1r.
+- H1r (H1's route, 0 router violations after 21 passes in 3 h 22 min, finished and streamed without the routed repair) has not been through the sign-off command. The own checks on it: clock insertion 3.319 ns and skew 0.537 ns at ss (both met), hold buffers 0.29%, utilization 44.71% (met), 8 chains with 0.00% spread; the router's check finds 346 antenna nets. The final stage's own report reads setup +1.021 ns and hold -0.035 ns on its extracted parasitics (the flow's figures, not sign-off's). The sign-off figures above are still G1r's. The router's last passes took 10 to 22 minutes each at the band's centre and at column 3's point, where the tree's buffers stand together (section 24).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 45 s together in the sign-off run, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
