@@ -14,14 +14,14 @@ The targets are those of the block implementation specification, Targets. The de
 |---|---|---|---|
 | Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -0.484 ns, 119 of 33,256 endpoints, 8 ns in all, with extracted parasitics and no routed repair (not met); met at tt (+1.753 ns) and ff (+2.505 ns) | G1r, sign-off |
 | Hold | 50 ps uncertainty, slow and fast corner | met in both modes at every corner, worst +0.067 ns at ff | G1r, sign-off |
-| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 3.863 ns (not met) and 0.437 ns at ss on the routed layout; 1.440 ns and 0.179 ns at ff | G1r, `make check-clock-tree` |
+| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 3.319 ns and 0.537 ns at ss on the routed layout (met); 1.233 ns and 0.203 ns at ff. G1r: 3.863 ns (not met) and 0.437 ns | H1r, `make check-clock-tree` |
 | Clock-pin slew | at most 150 ps at tt | 143.68 ps over the 14,401 register clock pins | G1r, sign-off |
 | Port skew | registers on port paths within 3% of the period or 500 ps of the mean | 0.169 ns at ss on pix_clk, passes at every corner in both modes | G1r, sign-off |
 | Throughput | 160 Mpixel/s sustained | 160 Mpixel/s | bench `workload`, sign-off |
 | Pixel latency | fixed, at most 10 cycles | 10 cycles in all 12 runs | same |
 | Hold buffers | under 8% of cell area | 0.36% (455 dlygate4sd3_1, 4,554 um2 of 1,278,375 um2) | G1r, `make check-hold-buffers` |
 | Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains complete, length spread 0.00%; one lockup latch; flush pattern and complement through all 8 on the final netlist (3,608 shift cycles, 0 chains failed) | G1r, `check_floorplan.py --judge-scan`, `make scan-flush` |
-| Utilization and outline | 45% on a 2:1 rectangle | 45.69% (not met: the band is 44.5% to 45.5%), core 4,303.30 x 2,151.52 um (aspect 2.0001); 45.02% after the tree, the 17,963 antenna diodes of the global-route stage take the rest | G1r, `check_floorplan.py --judge-scan` |
+| Utilization and outline | 45% on a 2:1 rectangle | 44.71% (met), core 4,347.00 x 2,173.28 um (aspect 2.0002), with 21,196 antenna diodes; 44.04% after the tree. G1r: 45.69% (not met) on 4,303.30 x 2,151.52 um | H1r, `check_floorplan.py --judge-scan` |
 | Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS and the kit's DRC deck pass (236 rules, SRAM layouts black-boxed, density not checked); 456 nets break an antenna rule (not met); 575 cells stand more than 15 um from a tap (not met) | G1r, sign-off |
 | Electrical | slew and capacitance limits | 320 pins over the slew limit and 35 over their capacitance at ss, worst scan_out[7] at 1.934 ns; 4 SRAM dout0 pins over their capacitance at tt (29.87 fF against 27.56 fF) (not met); none at ff | G1r, sign-off |
 | Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.026% on VGND, 0.023% on VPWR at 139.3 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | G1r, sign-off |
