@@ -97,7 +97,7 @@ $(STAMP_DIR)/detail_route.hash: FORCE $(GRT_REPAIR_DB)
 	$(call content_stamp,$(GRT_REPAIR_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)
 
 $(STAMP_DIR)/eco.hash: FORCE $(ROUTE_DB)
-	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco_extract.tcl flow/udcc/eco.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/final.hash: FORCE $(ECO_DB)
 	$(call content_stamp,$(ECO_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
@@ -179,6 +179,7 @@ $(ROUTE_DB): $(STAMP_DIR)/detail_route.hash
 eco: $(ECO_DB)
 
 $(ECO_DB): $(STAMP_DIR)/eco.hash
+	$(OPENROAD) -no_init -exit flow/udcc/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_3_eco_extract.log
 	$(OPENROAD) -no_init -exit flow/udcc/eco.tcl 2>&1 | tee $(LOG_DIR)/6_3_eco.log
 
 final: $(FINAL_DB)

@@ -30,17 +30,17 @@ set_dont_use $dont_use_cells
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction is only seen by the timer once its SPEF is read back.  On
-# F2c, without that, the stage read a worst slack of 0.000 ns and repaired
-# nothing.
-set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {
-    ss_100C_1v60 max
-    ff_n40C_1v95 min
-} {
-    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/6_3_eco_$corner.spef
-    read_spef -corner $corner $build_dir/6_3_eco_$corner.spef
+# The parasitics come from eco_extract.tcl, which extracts the same
+# database in a session of its own, so that the routed wires stay as the
+# router wrote them.  The extraction is only seen by the timer once its
+# SPEF is read back: on F2c, without that, the stage read a worst slack of
+# 0.000 ns and repaired nothing.
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    set spef $build_dir/6_3_eco_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 407 "$spef is missing: eco_extract.tcl writes it"
+    }
+    read_spef -corner $corner $spef
 }
 # The timer's own slack is in seconds
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -78,8 +78,21 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
     # (run F3 at global route), so drivers are sized and buffered before
     # the timing repair.  The incremental global route gives the nets that
     # the repair makes their guides.
-    if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses} {
+    # The timing repair on the routed block runs only with ECO_TIMING set
+    # to 1.  Up to run H1b the extraction ran in this session, and the
+    # detailed router stopped in its first pass with DRT-1010 on the wires
+    # that the extraction had reordered (G1f 255 nets, H1a 234, H1b 234,
+    # with and without the timing repair).  With the extraction in its own
+    # session the timing repair has not yet run to a routed layout; without
+    # it, the round inserts diodes only, and the timing and electrical
+    # misses of the routed block stand at sign-off.
+    set eco_timing [expr {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)}]
+    if {!$eco_timing} {
+        utl::info FLW 405 "timing repair of the routed block left out (ECO_TIMING not set)"
+    }
+    if {$eco_timing && ($setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses)} {
         set before [master_by_instance $block]
+        set pins_before [routed_net_pins $block]
         global_route -start_incremental
         if {$slew_misses || $cap_misses} {
             repair_design -slew_margin 10 -cap_margin 10
@@ -91,8 +104,12 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
             repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
         }
         set changed [place_changed_cells $block $before]
+        # The wires of the nets that the repair touched no longer reach
+        # their pins, so they are routed again from the incremental global
+        # route's guides.
+        set destroyed [destroy_touched_wires $block $changed $pins_before]
         global_route -end_incremental -allow_congestion
-        utl::info FLW 401 "[llength $changed] instances added or resized by the routed repair"
+        utl::info FLW 401 "[llength $changed] instances added or resized by the routed repair, $destroyed wires destroyed for the reroute"
     }
 
     detailed_route \

@@ -41,6 +41,62 @@ proc place_changed_cells {block before} {
     return $changed
 }
 
+# Pins of every signal net that has a routed wire, as a dictionary from
+# the net's name to its sorted pin names, so that a repair's changes to a
+# net's connections can be found afterwards
+proc routed_net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set pins [$net getName] [net_pin_names $net]
+    }
+    return $pins
+}
+
+proc net_pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+
+# Destroys the routed wire of each net that a repair touched: a net with a
+# pin on an instance in changed (added, resized, and so moved by the
+# legalisation), and a net whose pins differ from those in pins_before
+# (buffer removal, pin swaps).  Returns the number of wires destroyed.
+proc destroy_touched_wires {block changed pins_before} {
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {[dict exists $touched $name]} continue
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pin_names $net]} {
+            dict set touched $name $net
+        }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
 # Overflow of a global route, as the sum of the overflows in its congestion
 # report, or -1 where the router wrote no report (the incremental route
 # writes none); the caller removes any old report first.  A violation
