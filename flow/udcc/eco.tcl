@@ -73,23 +73,23 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         global_connect
     }
 
+    # The timing repair on the routed block runs unless ECO_TIMING is 0.
+    # Up to run H1b the extraction ran in this session, and the detailed
+    # router stopped in its first pass with DRT-1010 on the wires that the
+    # extraction had reordered (G1f 255 nets, H1a 234, H1b 234, with and
+    # without the timing repair).  With the extraction in its own session,
+    # H1e (166 cells added or resized, 583 wires destroyed, 1,669 diodes)
+    # routed to 0 violations in 12 passes, 55 minutes at 5 threads.
+    set eco_timing [expr {![info exists ::env(ECO_TIMING)] || $::env(ECO_TIMING)}]
+    if {!$eco_timing} {
+        utl::info FLW 405 "timing repair of the routed block left out (ECO_TIMING is 0)"
+    }
+
     # Setup repair is bounded to the worst endpoints, so that few cells
     # move.  Long routed nets left small drivers with slews of up to 3.8 ns
     # (run F3 at global route), so drivers are sized and buffered before
     # the timing repair.  The incremental global route gives the nets that
     # the repair makes their guides.
-    # The timing repair on the routed block runs only with ECO_TIMING set
-    # to 1.  Up to run H1b the extraction ran in this session, and the
-    # detailed router stopped in its first pass with DRT-1010 on the wires
-    # that the extraction had reordered (G1f 255 nets, H1a 234, H1b 234,
-    # with and without the timing repair).  With the extraction in its own
-    # session the timing repair has not yet run to a routed layout; without
-    # it, the round inserts diodes only, and the timing and electrical
-    # misses of the routed block stand at sign-off.
-    set eco_timing [expr {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)}]
-    if {!$eco_timing} {
-        utl::info FLW 405 "timing repair of the routed block left out (ECO_TIMING not set)"
-    }
     if {$eco_timing && ($setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses)} {
         set before [master_by_instance $block]
         set pins_before [routed_net_pins $block]
