@@ -112,6 +112,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         utl::info FLW 401 "[llength $changed] instances added or resized by the routed repair, $destroyed wires destroyed for the reroute"
     }
 
+    utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
     detailed_route \
         -output_drc $build_dir/reports/6_3_eco_drc.rpt \
         -droute_end_iter $drt_end_iteration \
@@ -122,6 +123,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -diode_only
         global_connect
         utl::info FLW 404 "antenna round [expr {$round + 1}] of the routed repair"
+        utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
         detailed_route \
             -output_drc $build_dir/reports/6_3_eco_drc.rpt \
             -droute_end_iter $drt_end_iteration \

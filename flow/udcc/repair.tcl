@@ -97,6 +97,26 @@ proc destroy_touched_wires {block changed pins_before} {
     return $destroyed
 }
 
+# Destroys the routed wires of the nets with a non-default rule (the pixel
+# tree's trunk and spines) and returns their number.  The detailed router,
+# run again on a routed database, rips up stretches of those long
+# double-width wires and does not lay them again: after the routed repair
+# on H1's route (run H1e) the trunk had lost its 664 um met4 stretch and
+# left its four spine buffers open, and G1a's trunk lost two stretches
+# (283 and 164 um).  Routed anew from their guides they connect.
+proc destroy_rule_wires {block} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
 # Overflow of a global route, as the sum of the overflows in its congestion
 # report, or -1 where the router wrote no report (the incremental route
 # writes none); the caller removes any old report first.  A violation
