@@ -46,11 +46,11 @@ Closed:
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open (signoff/pending holds one row for each failing item of H1r):
-- Setup misses by 0.232 ns on 38 endpoints at ss on H1r, which has no routed repair. The worst paths run from in_valid through an and4b and four wire buffers (1.9 ns) into the enables of clock gates on another spine, whose clock comes 0.85 ns before the mean arrival. H1f carries the routed repair (8 of 82 endpoints repaired on its own view) but has not been through the sign-off command.
-- 60 pins exceed the slew limit and 13 their capacitance at ss on H1r (worst scan_out[7] at 2.082 ns), and 2 SRAM dout0 pins their capacitance at tt. The routed repair resized 155 cells and added 10 buffers for them on H1f; not yet measured by sign-off.
-- 346 nets break an antenna rule on H1r's routed wires; the routed repair leaves 83 on H1f (router's check). More rounds (ANTENNA_ROUNDS) have not been run.
-- H1f, the layout that the committed flow makes from H1's route, has not been through the sign-off command: a whole run takes about two hours. Its own checks pass (clock tree, hold buffers 0.29%, utilization 44.76%, 8 chains). No hand-off views of H1f were written.
-- The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair now routes the five non-default-rule nets anew, and the own clock check finds every clock net whole on H1f; signal nets on H1f have not been checked by LVS.
+- Setup misses by 0.232 ns on 38 endpoints at ss on H1r, which has no routed repair. The worst paths run from in_valid through an and4b and four wire buffers (1.9 ns) into the enables of clock gates on another spine, whose clock comes 0.85 ns before the mean arrival. H1f, with the routed repair (8 of 82 endpoints repaired on its own view), reads -0.211 ns on 38 endpoints, 2.609 ns in all, in a partial sign-off run (section 25).
+- 60 pins exceed the slew limit and 13 their capacitance at ss on H1r (worst scan_out[7] at 2.082 ns), and 2 SRAM dout0 pins their capacitance at tt. On H1f, where the routed repair resized 155 cells and added 10 buffers, the partial sign-off run reads 13 slew misses (scan_out[7] still at 2.082 ns), 7 capacitance misses at ss and 2 at tt.
+- 346 nets break an antenna rule on H1r's routed wires; the routed repair leaves 83 on H1f (sign-off's antenna check, partial run). More rounds (ANTENNA_ROUNDS) have not been run.
+- H1f, the layout that the committed flow makes from H1's route, has had only a partial sign-off run (lvs, antenna, parasitics, slack, electrical, clocks; clocks and parasitics pass, LVS passes with 0 opens and 0 shorts, worst hold +0.085 ns); a whole run takes about two hours. Its own checks pass (clock tree, hold buffers 0.29%, utilization 44.76%, 8 chains). No hand-off views of H1f were written.
+- The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair now routes the five non-default-rule nets anew; on H1f the own clock check finds every clock net whole and sign-off's LVS passes.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs take 46 s together in the sign-off run of H1r, over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
