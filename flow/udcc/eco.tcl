@@ -9,22 +9,6 @@ set_thread_count $thread_count
 
 read_kit_views
 read_db $build_dir/6_2_route.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_layer_settings
-
-# Scan enable stays free so that the shift paths are repaired too.  Test
-# mode stays off: in test mode the reset pins drive the reset trees
-# directly, which is timed at the shift rate by sign-off.
-unset_case_analysis [get_ports scan_enable]
-# The shift mode times the reset pins as tester inputs, with hold, where the
-# functional SDC drops hold on them as asynchronous.  Their hold is
-# therefore repaired here too: F3c missed it by 1.031 ns in shift mode on
-# pix_rst_n into its synchronizer, which no repair saw.
-unset_path_exceptions -hold -from [get_ports pix_rst_n]
-unset_path_exceptions -hold -from [get_ports reg_rst_n]
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
@@ -42,12 +26,39 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     }
     read_spef -corner $corner $spef
 }
+
+# The SDC is read after the parasitics, since its port budgets count from
+# the mean clock arrival that they give.  Read before them, up to run H1f,
+# the budgets counted from a register 0.147 ns earlier than sign-off's, and
+# the repair saw -0.068 ns where sign-off read -0.211 ns.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_layer_settings
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# Setup is judged and repaired as in sign-off's functional mode, with scan
+# enable held at 0: left free, at the functional clock, the scan-enable
+# paths into the clock gates' SCE pins read up to -0.12 ns in H1f's repair,
+# which no sign-off mode times (shift mode holds scan enable at 1), and
+# took its bounded effort.
 # The timer's own slack is in seconds
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+
+# Hold is repaired with scan enable free, so that the shift paths are
+# repaired too.  Test mode stays off: in test mode the reset pins drive the
+# reset trees directly, which is timed at the shift rate by sign-off.
+# The shift mode times the reset pins as tester inputs, with hold, where the
+# functional SDC drops hold on them as asynchronous.  Their hold is
+# therefore repaired here too: F3c missed it by 1.031 ns in shift mode on
+# pix_rst_n into its synchronizer, which no repair saw.
+unset_case_analysis [get_ports scan_enable]
+unset_path_exceptions -hold -from [get_ports pix_rst_n]
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
 set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e9}]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
-utl::info FLW 400 [format "routed worst setup slack %.3f ns, hold slack %.3f ns, %d slew and %d capacitance misses" \
+utl::info FLW 400 [format "routed worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
     $setup_slack $hold_slack $slew_misses $cap_misses]
 
 # ----------------------------------------------------------------------------
@@ -95,10 +106,15 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         set pins_before [routed_net_pins $block]
         global_route -start_incremental
         if {$slew_misses || $cap_misses} {
-            repair_design -slew_margin 10 -cap_margin 10
+            repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+            # repair_design judges each wire by its own estimate; what the
+            # extracted wires still break is mended by rule
+            mend_routed_limits $block ss_100C_1v60 $eco_limit_margin $eco_limit_buffer
         }
         if {$setup_slack < $setup_eco_target} {
+            set_case_analysis 0 [get_ports scan_enable]
             repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
+            unset_case_analysis [get_ports scan_enable]
         }
         if {$hold_slack < $hold_eco_target} {
             repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2

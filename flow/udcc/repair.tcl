@@ -148,3 +148,177 @@ proc report_repair_state {tag} {
         $tag [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Pins whose slew or capacitance at a corner comes within margin (in
+# percent) of its limit, as a dictionary from the pin's name to
+# {value limit}, read from the timer's check report.  repair_design buffers
+# and sizes from its own Steiner estimate of each wire, and H1f's routed
+# repair left 13 slew and 7 capacitance misses on the extracted wires: the
+# output ports scan_out[7] and out_valid behind 2.4 mm of wire, SRAM address
+# nets that reach a second SRAM, SRAM read-data pins and a clkbuf_1.  A
+# report line that names a pin but cannot be read stops the flow.
+proc limit_violators {kind corner margin} {
+    set_cmd_units -capacitance fF
+    sta::redirect_string_begin
+    report_check_types -$kind -max_count 2000 -corner $corner
+    set text [sta::redirect_string_end]
+    set_cmd_units -capacitance pF
+    set found {}
+    set listed 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] || [string match "---*" $line]} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+            utl::error FLW 409 "unread line of the $kind report: $line"
+        }
+        incr listed
+        if {$value > $limit * (1.0 - $margin / 100.0)} {
+            dict set found $pin [list $value $limit]
+        }
+    }
+    if {$listed == 0} {
+        utl::error FLW 410 "the $kind report at $corner lists no pin"
+    }
+    return $found
+}
+
+# Location of a pin or an output port in microns, through the timer's
+# objects so that escaped names need no care
+proc pin_location {block name} {
+    set dbu [$block getDbUnitsPerMicron]
+    if {[string first / $name] < 0} {
+        set bterm [sta::sta_to_db_port [get_ports $name]]
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The next larger cell of the same function (sky130_fd_sc_hd__NAME_N),
+# or "" where the library has none
+proc next_drive_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return "" }
+    foreach bigger {2 4 6 8 12 16} {
+        if {$bigger <= $size} continue
+        set cell [get_lib_cells -quiet */$stem$bigger]
+        if {[llength $cell]} { return [get_name [lindex $cell 0]] }
+    }
+    return ""
+}
+
+# The name of the one output pin on a net, or "" with a warning where it
+# has none or several (a net driven by an input port is left as it is)
+proc net_driver_pin {net} {
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        utl::warn FLW 418 "net $net has [llength $drivers] driver pins and is not mended"
+        return ""
+    }
+    return [get_full_name [lindex $drivers 0]]
+}
+
+# Mends the pins that limit_violators finds on the extracted wires:
+#  - a driver that breaks its capacitance limit, or whose own output slew
+#    breaks the slew target, is sized up to the next cell of its function;
+#    an SRAM pin, or a cell with no larger size, gets a buffer beside it
+#    that takes all its loads;
+#  - loads that break the slew target behind a driver whose own slew is
+#    within it are cut off the wire by a buffer halfway between the driver
+#    and the loads' centre, so that each half of the wire has a quarter of
+#    its RC delay.
+# Returns the number of cells sized and buffers inserted.
+proc mend_routed_limits {block corner margin buffer_cell} {
+    # The new cells' names carry a number after their stem (RSZ crashed
+    # in the name maker when none was given)
+    set slews [limit_violators max_slew $corner $margin]
+    set caps  [limit_violators max_capacitance $corner $margin]
+    set drivers {}
+    set loads_by_net {}
+    foreach pin [dict keys $caps] { dict set drivers $pin 1 }
+    dict for {pin figures} $slews {
+        if {[string first / $pin] < 0} {
+            # an output port
+            set db_net [[sta::sta_to_db_port [get_ports $pin]] getNet]
+            if {$db_net eq "NULL" || ![llength [get_nets -quiet [$db_net getName]]]} {
+                utl::error FLW 413 "no net at port $pin"
+            }
+            set net [get_full_name [get_nets [$db_net getName]]]
+        } elseif {[get_property [get_pins $pin] direction] eq "output"} {
+            dict set drivers $pin 1
+            continue
+        } else {
+            set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+        set driver [net_driver_pin $net]
+        if {$driver eq ""} continue
+        if {[dict exists $slews $driver]} {
+            dict set drivers $driver 1
+            continue
+        }
+        dict lappend loads_by_net $net $pin
+    }
+    set sized 0
+    set buffered 0
+    foreach pin [dict keys $drivers] {
+        set cell [get_cells -of_objects [get_pins $pin]]
+        set inst_name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        set bigger [expr {[[$inst getMaster] isBlock] ? "" : [next_drive_cell $master]}]
+        if {$bigger ne "" && [replace_cell $cell $bigger]} {
+            utl::info FLW 414 "$inst_name sized from $master to $bigger ($pin)"
+            incr sized
+        } else {
+            set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            insert_buffer -net $net -buffer_cell $buffer_cell -location [pin_location $block $pin] \
+                -buffer_name mend_buffer_$buffered -net_name mend_net_$buffered
+            utl::info FLW 415 "buffer inserted after $pin on $net"
+            incr buffered
+        }
+    }
+    dict for {net loads} $loads_by_net {
+        set driver [net_driver_pin $net]
+        lassign [pin_location $block $driver] dx dy
+        set sx 0.0
+        set sy 0.0
+        set places {}
+        foreach load $loads {
+            lassign [pin_location $block $load] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+            lappend places [list $lx $ly]
+        }
+        set n [llength $loads]
+        # The antenna diodes beside the cut-off loads go with them, so
+        # that the driver's wire does not still reach there
+        foreach diode [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+            set name [get_full_name $diode]
+            if {$name in $loads || [get_property [get_cells -of_objects $diode] ref_name] ne $::antenna_diode_cell} continue
+            lassign [pin_location $block $name] px py
+            foreach place $places {
+                lassign $place lx ly
+                if {abs($px - $lx) + abs($py - $ly) < $::antenna_diode_reach} {
+                    lappend loads $name
+                    break
+                }
+            }
+        }
+        set x [expr {($dx + $sx / $n) / 2.0}]
+        set y [expr {($dy + $sy / $n) / 2.0}]
+        set ports [get_ports -quiet $loads]
+        set pins [get_pins -quiet $loads]
+        insert_buffer -net $net -load_pins [concat $ports $pins] -buffer_cell $buffer_cell -location [list $x $y] \
+            -buffer_name mend_buffer_$buffered -net_name mend_net_$buffered
+        utl::info FLW 416 [format "buffer inserted on %s at (%.1f, %.1f) for %d loads and %d diodes" $net $x $y $n [expr {[llength $loads] - $n}]]
+        incr buffered
+    }
+    utl::info FLW 417 "routed limits: [dict size $slews] slew and [dict size $caps] capacitance pins within $margin% of their limits, $sized cells sized, $buffered buffers inserted"
+    return [expr {$sized + $buffered}]
+}

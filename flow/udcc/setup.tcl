@@ -183,10 +183,24 @@ set drt_end_iteration 64
 # Routed repair and fill
 # ----------------------------------------------------------------------------
 
-# The routed block is repaired only where it misses these slacks
-set setup_eco_target 0.0
+# The routed block is repaired only where it misses these slacks.  The
+# setup target keeps 0.05 ns for the reference pin of the port budgets,
+# which the repair picks with both corners loaded and sign-off at each
+# corner alone.
+set setup_eco_target 0.05
 set hold_eco_target  0.02
-set eco_repair_tns   10
+# Every endpoint that misses is repaired: H1f's repair, bounded to the
+# worst 10% (8 of 82 endpoints), left 38 at sign-off.
+set eco_repair_tns   100
+# Slews and capacitances on the extracted wires within this margin (in
+# percent) of their limits are mended after repair_design, with this
+# buffer where a wire is cut
+set eco_limit_margin 10
+set eco_limit_buffer sky130_fd_sc_hd__buf_8
+# A wire cut by that buffer takes with it the antenna diodes within this
+# distance (um, in x plus y) of its loads
+set antenna_diode_cell  sky130_fd_sc_hd__diode_2
+set antenna_diode_reach 25.0
 set fill_cells {
     sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
