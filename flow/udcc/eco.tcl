@@ -113,10 +113,12 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         }
         if {$setup_slack < $setup_eco_target} {
             set_case_analysis 0 [get_ports scan_enable]
+            skew_late_gates $block $setup_eco_target $eco_skew_cell $eco_skew_delay $eco_skew_buffers $eco_skew_spare
             repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
             unset_case_analysis [get_ports scan_enable]
         }
-        if {$hold_slack < $hold_eco_target} {
+        # Hold is judged again, since the useful skew takes hold slack
+        if {[sta::worst_slack_cmd min] * 1e9 < $hold_eco_target} {
             repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
         }
         set changed [place_changed_cells $block $before]

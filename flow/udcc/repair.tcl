@@ -319,6 +319,60 @@ proc mend_routed_limits {block corner margin buffer_cell} {
         utl::info FLW 416 [format "buffer inserted on %s at (%.1f, %.1f) for %d loads and %d diodes" $net $x $y $n [expr {[llength $loads] - $n}]]
         incr buffered
     }
+    sta::find_timing_cmd 1
     utl::info FLW 417 "routed limits: [dict size $slews] slew and [dict size $caps] capacitance pins within $margin% of their limits, $sized cells sized, $buffered buffers inserted"
     return [expr {$sized + $buffered}]
+}
+
+# Useful skew for the clock gates whose enable misses setup.  The enable
+# load_r1 comes from the input ports in_valid and in_frame_start, 8.1 ns
+# after the mean clock arrival, and reaches the clones of the degamma
+# gates across the band through a buffer tree of four levels, while the
+# clock of the gates on spine 1 arrives 0.84 ns before the mean.  A clock
+# buffer on a gate's CLK pin gives its enable that buffer's delay and
+# delays the gate's registers by as much.  A gate takes a buffer (at most
+# max_buffers in a chain) while its GATE pin misses target and each
+# register that it clocks launches with at least spare ns of setup slack
+# beyond the buffer's estimated delay; hold is repaired afterwards.  A probe on
+# H1f's routed database (one clkbuf_2 on each of the 55 gates under 0.05
+# ns) took the worst gate path from -0.210 to -0.057 ns and the worst hold
+# at ff from +0.084 to +0.045 ns.  Returns the number of buffers.
+proc skew_late_gates {block target cell delay_estimate max_buffers spare} {
+    set inserted 0
+    set gates 0
+    foreach gate_pin [get_pins -quiet -hierarchical */GATE] {
+        set gate [get_cells -of_objects $gate_pin]
+        if {![string match *sdlclkp* [get_property $gate ref_name]]} continue
+        for {set round 0} {$round < $max_buffers} {incr round} {
+            set slack [get_property $gate_pin slack_max]
+            if {$slack >= $target} break
+            set gclk [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+            set launch 1e9
+            foreach clock_pin [get_pins -quiet -of_objects $gclk -filter "direction == input"] {
+                foreach q [get_pins -quiet -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"] {
+                    set launch [expr {min($launch, [get_property $q slack_max])}]
+                }
+            }
+            if {$launch < $delay_estimate + $spare} {
+                utl::info FLW 419 [format "%s keeps its clock: its registers launch with %.3f ns" [get_full_name $gate] $launch]
+                break
+            }
+            set clk [get_pins [get_full_name $gate]/CLK]
+            set before [get_property $clk arrival_max_rise]
+            insert_buffer -load_pins $clk -buffer_cell $cell -location [pin_location $block [get_full_name $clk]] \
+                -buffer_name skew_buffer_$inserted -net_name skew_net_$inserted
+            set delay [expr {[get_property $clk arrival_max_rise] - $before}]
+            if {$round == 0} { incr gates }
+            incr inserted
+            utl::info FLW 420 [format "%s clock delayed %.3f ns (GATE slack was %.3f ns, launch slack %.3f ns)" \
+                [get_full_name $gate] $delay $slack $launch]
+        }
+    }
+    # The timer's incremental update after the insertions left a stale
+    # worst slack of -9.102 ns on a diode pin in a probe on H1f's database
+    # (-0.145 ns after a full update), so timing is found again in full
+    sta::find_timing_cmd 1
+    utl::info FLW 421 [format "useful skew: %d clock buffers on %d clock gates; worst setup slack %.3f ns, hold slack %.3f ns" \
+        $inserted $gates [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    return $inserted
 }

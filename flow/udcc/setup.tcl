@@ -197,6 +197,13 @@ set eco_repair_tns   100
 # buffer where a wire is cut
 set eco_limit_margin 10
 set eco_limit_buffer sky130_fd_sc_hd__buf_8
+# Useful skew on the clock gates whose enable misses the setup target: a
+# clkbuf_2 on a gate's CLK pin adds 0.19 ns (probe on H1f), up to two in a
+# chain, where the gate's registers launch with 0.1 ns to spare
+set eco_skew_cell     sky130_fd_sc_hd__clkbuf_2
+set eco_skew_delay    0.19
+set eco_skew_buffers  2
+set eco_skew_spare    0.1
 # A wire cut by that buffer takes with it the antenna diodes within this
 # distance (um, in x plus y) of its loads
 set antenna_diode_cell  sky130_fd_sc_hd__diode_2
