@@ -8,26 +8,26 @@ The picture is the routed block of run H1r (runs/README.rst, section 24: H1's de
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run H1r and from `signoff run signoff/udcc.toml -D results=build/h1 --record -j 10` on it at commit d52ecb9 (runs/signoff.csv, runs/signoff_h1r.txt). H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree (0 router violations); H1r is its route taken to the final stage and GDS by the stage scripts, without the routed repair (runs/README.rst, sections 24 and 25). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. The design is not signed off. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). Unless the row says otherwise, figures come from run H1f and from `signoff run signoff/udcc.toml -D results=build/h1f --record -j 10` on it at commit b436975 (runs/signoff.csv, runs/signoff_h1f.txt). H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree (0 router violations); H1f is its route through the routed repair of commit b345827 (without its antenna round after the route, ANTENNA_ROUNDS=0), the final stage and GDS, by the stage scripts (runs/README.rst, sections 24 to 26). H1r, the same route without the routed repair, was signed off whole at commit d52ecb9 (runs/signoff_h1r.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -0.232 ns, 38 of 33,216 endpoints, 3.332 ns in all, with extracted parasitics and no routed repair (not met): in_valid into the enables of clock gates across the band; met at tt (+1.749 ns) and ff (+2.566 ns) | H1r, sign-off |
-| Hold | 50 ps uncertainty, slow and fast corner | met in both modes at every corner, worst +0.067 ns at ff | H1r, sign-off |
-| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 3.319 ns and 0.537 ns at ss on the routed layout (met); 1.233 ns and 0.203 ns at ff. H1f, with the routed repair: 3.298 ns and 0.518 ns | H1r and H1f, `make check-clock-tree` |
-| Clock-pin slew | at most 150 ps at tt | 126 ps over the 14,401 register clock pins | H1r, sign-off |
-| Port skew | registers on port paths within 3% of the period or 500 ps of the mean | 0.236 ns at ss on pix_clk, passes at every corner in both modes | H1r, sign-off |
+| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -0.211 ns, 38 of 33,216 endpoints, 2.609 ns in all, with extracted parasitics (not met): in_valid into the enables of the degamma clock gates on spine 1; met at tt (+1.763 ns) and ff (+2.574 ns) | H1f, sign-off |
+| Hold | 50 ps uncertainty, slow and fast corner | met in both modes at every corner, worst +0.085 ns at ff | H1f, sign-off |
+| Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 3.298 ns and 0.518 ns at ss on the routed layout (met); 1.213 ns and 0.185 ns at ff | H1f, `make check-clock-tree` |
+| Clock-pin slew | at most 150 ps at tt | 126 ps over the 14,401 register clock pins | H1f, sign-off |
+| Port skew | registers on port paths within 3% of the period or 500 ps of the mean | 0.220 ns at ss on pix_clk, passes at every corner in both modes | H1f, sign-off |
 | Throughput | 160 Mpixel/s sustained | 160 Mpixel/s | bench `workload`, sign-off |
 | Pixel latency | fixed, at most 10 cycles | 10 cycles in all 12 runs | same |
-| Hold buffers | under 8% of cell area | 0.29% (372 dlygate4sd3_1, 3,724 um2 of 1,268,599 um2) | H1r, `make check-hold-buffers` |
-| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains of 1,800 flops complete, length spread 0.00%; one lockup latch; flush pattern and complement through all 8 on the final netlist | H1r, `check_floorplan.py --judge-scan`, `make scan-flush` |
-| Utilization and outline | 45% on a 2:1 rectangle | 44.71% (met), core 4,347.00 x 2,173.28 um (aspect 2.0002), with 21,196 antenna diodes; H1f 44.76% with the routed repair's 1,669 more | H1r and H1f, `check_floorplan.py --judge-scan` |
-| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS and the kit's DRC deck pass (236 rules, SRAM layouts black-boxed, density not checked); every cell within 13.8 um of a tap; 346 nets break an antenna rule (not met) | H1r, sign-off |
-| Electrical | slew and capacitance limits | 60 pins over the slew limit and 13 over their capacitance at ss, worst scan_out[7] at 2.082 ns; 2 SRAM dout0 pins over their capacitance at tt (28.87 fF against 27.56 fF) (not met); none at ff | H1r, sign-off |
-| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.026% on VPWR, 0.025% on VGND at 128 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | H1r, sign-off |
-| Size | about 37,000 placed cells | 69,046 synthesized cells; 63,706 cells with buffers and ties aside in the sign-off count; 110,797 standard cells placed in all, taps and diodes among them (`make check-hold-buffers`) | H1r, sign-off |
-| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | H1r, `make reset-xsim`, `reset-xsim-final` |
-| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 98.53%; mutants 28 of 30 and 19 of 20 | sign-off on H1r |
+| Hold buffers | under 8% of cell area | 0.29% (372 dlygate4sd3_1, 3,724 um2) | H1f, `make check-hold-buffers` |
+| Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains of 1,800 flops complete, length spread 0.00%; one lockup latch; flush pattern and complement through all 8 on the final netlist | H1f, `check_floorplan.py --judge-scan`, `make scan-flush` |
+| Utilization and outline | 45% on a 2:1 rectangle | 44.76% (met), core 4,347.00 x 2,173.28 um (aspect 2.0002), with H1's 21,196 antenna diodes and the routed repair's 1,669 | H1f, `check_floorplan.py --judge-scan` |
+| Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS and the kit's DRC deck pass (236 rules, SRAM layouts black-boxed, density not checked); placement passes (taps); 83 nets break an antenna rule (not met; H1r 346) | H1f, sign-off |
+| Electrical | slew and capacitance limits | 13 pins over the slew limit and 7 over their capacitance at ss, worst scan_out[7] at 2.082 ns and out_valid at 1.944 ns; 2 SRAM dout0 pins over their capacitance at tt (28.87 fF against 27.56 fF) (not met); none at ff | H1f, sign-off |
+| Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.026% on VPWR at 128.0 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | H1f, sign-off |
+| Size | about 37,000 placed cells | 69,046 synthesized cells; 63,706 cells with buffers and ties aside in the sign-off count; 112,477 cells placed in all, taps and diodes among them | H1f, sign-off |
+| Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | H1f, `make reset-xsim`, `reset-xsim-final` |
+| Testbench | all runs pass, coverage 90% | 12 of 12 on the RTL and on both netlists from random starts (gatesim 24 of 24); lines 99.06%, branches 98.53%; mutants 28 of 30 and 19 of 20 | sign-off on H1f |
 
 ## Status
 
@@ -35,7 +35,7 @@ Closed:
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
-- The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder; H1, on the present core and clock tree, by the stage scripts from the floorplan on. H1r, H1's route finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole, in both modes at all three corners (SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing, placement and clocks; antenna, slack and electrical fail; runs/signoff.csv). Every failing item is listed in signoff/pending with its figure. The list was written after the run, which therefore reads FAIL rather than OPEN.
+- The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder; H1, on the present core and clock tree, by the stage scripts from the floorplan on. H1f, H1's route through the routed repair, finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole, in both modes at all three corners (SIGNOFF FAIL: 26 checks pass, among them DRC, LVS, routing, placement, clocks and hold; antenna, slack and electrical fail; runs/signoff.csv, runs/signoff_h1f.txt). H1r, the same route without the routed repair, had the same verdict (runs/signoff_h1r.txt). Every failing item of H1f is listed in signoff/pending with its figure. The list was written after the run, which therefore reads FAIL rather than OPEN.
 - Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24). Both rows' top faces and every column's side faces stand on gcell edges, and the placement density is 0.25 (run G0, section 23).
 - Repair on the global routes, and antenna repair there with diodes only, as a stage of its own (`make grt-repair`), with a second repair on placement estimates after the diodes (H1: WNS -0.265 ns, 20 slew and 9 capacitance misses and 31 antenna nets on the global routes at the stage's end).
 - A pixel tree two cells shorter: spine buffers drive the column points, tip buffers drive their regions, and SRAM port tips take at most one feed buffer. On H1r's routed and extracted layout it reads 3.319 ns of insertion and 0.537 ns of skew at ss, and sign-off's clock checks pass.
@@ -45,14 +45,14 @@ Closed:
 - The hand-off recipe (`make handoff`'s steps: a timing model per corner in a session of its own, the SDC of each mode, LEF abstract and netlist in the team's pin order, GDS and SPEF per corner) ran through on H1e's final folder. H1e's trunk is open (above), so those views are not for use.
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
-Open (signoff/pending holds one row for each failing item of H1r):
-- Setup misses by 0.232 ns on 38 endpoints at ss on H1r, which has no routed repair. The worst paths run from in_valid through an and4b and four wire buffers (1.9 ns) into the enables of clock gates on another spine, whose clock comes 0.85 ns before the mean arrival. H1f, with the routed repair (8 of 82 endpoints repaired on its own view), reads -0.211 ns on 38 endpoints, 2.609 ns in all, in a partial sign-off run (section 25).
-- 60 pins exceed the slew limit and 13 their capacitance at ss on H1r (worst scan_out[7] at 2.082 ns), and 2 SRAM dout0 pins their capacitance at tt. On H1f, where the routed repair resized 155 cells and added 10 buffers, the partial sign-off run reads 13 slew misses (scan_out[7] still at 2.082 ns), 7 capacitance misses at ss and 2 at tt.
-- 346 nets break an antenna rule on H1r's routed wires; the routed repair leaves 83 on H1f (sign-off's antenna check, partial run). More rounds (ANTENNA_ROUNDS) have not been run.
-- H1f, the layout that the committed flow makes from H1's route, has had only a partial sign-off run (lvs, antenna, parasitics, slack, electrical, clocks; clocks and parasitics pass, LVS passes with 0 opens and 0 shorts, worst hold +0.085 ns); a whole run takes about two hours. Its own checks pass (clock tree, hold buffers 0.29%, utilization 44.76%, 8 chains). No hand-off views of H1f were written.
+Open (signoff/pending holds one row for each failing item of H1f):
+- Setup misses by 0.211 ns on 38 endpoints at ss on H1f. The worst paths run from in_valid through an and4b and four wire buffers (1.9 ns) into the enables of the degamma clock gates' clones on spine 1, whose clock comes 0.84 ns before the mean arrival. H1f's repair saw these paths at -0.068 ns only, since it read the SDC before the parasitics and so counted the port budgets from an earlier register, and it worked on 8 of its 82 endpoints (run record, section 26).
+- 13 pins exceed the slew limit and 7 their capacitance at ss on H1f (worst scan_out[7] at 2.082 ns and out_valid at 1.944 ns, each behind about 2.4 mm of wire), and 2 SRAM dout0 pins their capacitance at tt.
+- 83 nets break an antenna rule on H1f (H1r: 346); H1f ran no antenna round after the repair's detailed route.
+- No hand-off views of H1f were written.
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair now routes the five non-default-rule nets anew; on H1f the own clock check finds every clock net whole and sign-off's LVS passes.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
-- The twelve bench runs take 46 s together in the sign-off run of H1r, over the 40 s aim.
+- The twelve bench runs take 53 s together in the sign-off run of H1f (46 s in H1r's), over the 40 s aim.
 - Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
 - `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts; the final stages, GDS, sign-off and own checks ran on their folders.
 
