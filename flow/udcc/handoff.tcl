@@ -42,10 +42,14 @@ if {$view eq "model"} {
     close $copy
 }
 
+# The parasitics come before the constraints, whose port budgets count
+# from the register nearest the mean clock arrival: read before them, on
+# H1f's routed database, that register's clock came 0.147 ns earlier than
+# on the extracted wires (run record, section 26).
+read_spef $build_dir/6_final_$::env(HANDOFF_SPEF_CORNER).spef
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final_$::env(HANDOFF_SPEF_CORNER).spef
 
 # ----------------------------------------------------------------------------
 # Views
