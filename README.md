@@ -12,7 +12,7 @@ The targets are those of the block implementation specification, Targets. The de
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -0.258 ns, 66 of 33,216 endpoints, 6.393 ns in all, with extracted parasitics (not met): in_frame_start into the enables of the degamma clock gates on spine 1 (H1f: -0.211 ns, 38 endpoints); met at tt (+1.735 ns) and ff (+2.561 ns) | H1g, sign-off |
+| Pixel clock | 80.0 MHz at ss_100C_1v60, 5% OCV, 3% setup uncertainty | WNS -0.258 ns, 66 of 33,216 endpoints, 6.393 ns in all, with extracted parasitics (not met): in_frame_start into the enables of the degamma clock gates on spine 1 (H1f: -0.211 ns, 38 endpoints); met at tt (+1.735 ns) and ff (+2.561 ns). H1h, with useful skew on those gates: +0.014 ns at ss (met), partial run | H1g, sign-off; H1h, partial sign-off |
 | Hold | 50 ps uncertainty, slow and fast corner | met in both modes at every corner, worst +0.085 ns at ff | H1g, sign-off |
 | Clock insertion delay and skew | at most 3.5 ns, within 0.6 ns | 3.292 ns and 0.510 ns at ss on the routed layout (met); 1.215 ns and 0.185 ns at ff | H1g, `make check-clock-tree` |
 | Clock-pin slew | at most 150 ps at tt | 127.45 ps over the 14,401 register clock pins | H1g, sign-off |
@@ -49,7 +49,7 @@ Open (signoff/pending holds one row for each failing item of H1g):
 - Setup misses by 0.258 ns on 66 endpoints at ss on H1g (H1f: 0.211 ns on 38), all from in_frame_start through an and4b and four buffer levels into the enables of the degamma clock gates' clones on spine 1, whose clock comes 0.84 ns before the mean arrival. The routed repair of commit a1d1f06 reads the routed block as sign-off does (-0.231 ns on H1's route) and repairs every missing endpoint, but could not rebuffer that tree; sign-off read 0.12 ns more after its reroute than its own view before it. The routed repair of commit 711165f adds useful skew on those gates (run H1h, below).
 - 9 pins exceed the slew limit at ss on H1g (worst u_gain_bank0_low's din0[15] at 1.914 ns) and 1 its capacitance (wire14902, a clkbuf_1, at 98.98 fF); the pins that H1f missed (scan_out[7], out_valid, SRAM dout0) are within their limits.
 - 27 nets break an antenna rule on H1g after one antenna round of the routed repair (89 before it; H1f 83, H1r 346).
-- H1h, H1's route through the routed repair of commit 711165f (useful skew: 76 clkbuf_2 on the CLK pins of 67 clock gates, after which the repair's own view read +0.050 ns), routed to 0 violations (22 passes, then 14 after its antenna round) and leaves 28 antenna nets by sign-off's check. Its sign-off run is partial and has not judged setup yet at this commit (section 26).
+- H1h, H1's route through the routed repair of commit 711165f (useful skew: 76 clkbuf_2 on the CLK pins of 67 clock gates, after which the repair's own view read +0.050 ns), routed to 0 violations (22 passes, then 14 after its antenna round). A partial sign-off run (antenna, parasitics, slack, electrical, clocks) passes slack in both modes at every corner: setup +0.014 ns at ss, hold +0.013 ns at ff. Clocks pass (clock-pin slew 142.45 ps at tt). It still fails antenna (28 nets) and electrical (11 slew misses at ss, worst 1.813 ns behind wire14902, and that clkbuf_1 at 98.97 fF). DRC, LVS and the other checks have not run on H1h, and its clock tree reads 0.600 ns of skew, at the limit, because the skew step does not bound how late the delayed registers come (section 26). A whole recorded sign-off of H1h comes next.
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair now routes the five non-default-rule nets anew; on H1f the own clock check finds every clock net whole and sign-off's LVS passes.
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs took 43 s together in the sign-off run of H1g (53 s in H1f's, 46 s in H1r's), over the 40 s aim.
