@@ -9,13 +9,19 @@
 # detailed router misreads those paths as non-orthogonal wires (DRT-1010),
 # so in the session that routes again the wires have to stay as the
 # router wrote them (run record, section 25).
+#
+# The first repair round extracts the detailed route (6_2_route.odb) into
+# 6_3_eco_CORNER.spef; the second (mend.tcl) sets EXTRACT_FROM=6_3_eco and
+# EXTRACT_TO=6_4_mend.
 
 source flow/common.tcl
 source flow/udcc/setup.tcl
 set_thread_count $thread_count
 
 read_kit_views
-read_db $build_dir/6_2_route.odb
+set extract_from [expr {[info exists ::env(EXTRACT_FROM)] ? $::env(EXTRACT_FROM) : "6_2_route"}]
+set extract_to   [expr {[info exists ::env(EXTRACT_TO)] ? $::env(EXTRACT_TO) : "6_3_eco"}]
+read_db $build_dir/$extract_from.odb
 
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {
@@ -23,5 +29,5 @@ foreach {corner rules} {
     ff_n40C_1v95 min
 } {
     extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/6_3_eco_$corner.spef
+    write_spef $build_dir/${extract_to}_$corner.spef
 }

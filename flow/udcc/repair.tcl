@@ -376,3 +376,34 @@ proc skew_late_gates {block target cell delay_estimate max_buffers spare} {
         $inserted $gates [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
     return $inserted
 }
+
+# Nets that break an antenna rule, as a dictionary from the net's name to
+# the names of its pins that break it, read from check_antennas' report.
+# A violation that the report names under no net or pin stops the flow.
+proc antenna_violations {report} {
+    if {![file exists $report]} {
+        utl::error FLW 431 "no antenna report $report"
+    }
+    set found [dict create]
+    set net ""
+    set pin ""
+    set stream [open $report r]
+    while {[gets $stream line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+            continue
+        }
+        if {[regexp {^Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string first VIOLATED $line] >= 0} {
+            if {$net eq "" || $pin eq ""} {
+                utl::error FLW 432 "antenna violation outside a net and pin in $report: $line"
+            }
+            if {![dict exists $found $net] || $pin ni [dict get $found $net]} {
+                dict lappend found $net $pin
+            }
+        }
+    }
+    close $stream
+    return $found
+}

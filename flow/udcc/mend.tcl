@@ -1,0 +1,185 @@
+# ============================================================================
+# mend.tcl : second repair round on the routed block, for what the first
+# round's own changes and reroute left (stage 6_4_mend)
+# ============================================================================
+#
+# The first round (eco.tcl) judges the block on the extracted wires of the
+# detailed route, but the nets that it makes itself have no extracted wire
+# in its view, and its antenna round adds diodes after its last look.  On
+# H1h, whose first round met setup at sign-off, that left:
+#  - wire14902, a clkbuf_1 that repair_design put 380 um from its one load,
+#    at 98.97 fF against 81.49 fF, and its loads at 1.813 ns;
+#  - SRAM data inputs at up to 1.71 ns, behind long wires with up to 90
+#    antenna diodes;
+#  - 28 antenna nets, 20 of them into SRAM inputs on met4 (the run-time LEF
+#    gives each SRAM input a gate area of 0.06 um2), which the diode repair
+#    left with GRT-0243 (it adds no diode to a net that has diodes).
+# This round reads the first round's database with its own extraction
+# (eco_extract.tcl with EXTRACT_FROM=6_3_eco), mends the slew and
+# capacitance misses by the first round's rules, and puts a buffer beside
+# each pin that breaks an antenna rule, so that the long wire ends at the
+# buffer's larger gate, with the diodes that stand there, and the pin
+# keeps a short wire of its own.
+
+source flow/common.tcl
+source flow/udcc/setup.tcl
+source flow/udcc/repair.tcl
+set_thread_count $thread_count
+
+# Buffer beside a pin that breaks an antenna rule: buf_4 has a gate area
+# of 0.2475 um2 on its input, four times the SRAM input's 0.06
+set mend_antenna_buffer sky130_fd_sc_hd__buf_4
+# Setup and hold are repaired here only where this round's changes break
+# them (the first round's targets are 0.05 and 0.02 ns)
+set mend_setup_target 0.0
+set mend_hold_target  0.0
+# Rounds of antenna buffers after the first route, each with a route
+set mend_antenna_rounds 2
+
+read_kit_views
+read_db $build_dir/6_3_eco.odb
+
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    set spef $build_dir/6_4_mend_$corner.spef
+    if {![file exists $spef]} {
+        utl::error FLW 430 "$spef is missing: eco_extract.tcl with EXTRACT_FROM=6_3_eco writes it"
+    }
+    read_spef -corner $corner $spef
+}
+# The SDC after the parasitics, as in eco.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_layer_settings
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# antenna_violations (repair.tcl) reads check_antennas' report
+
+# Puts a buffer beside the pins of each net in violations, one buffer a
+# net at the pins' centre, taking those pins off the long wire.  Where a
+# pin that breaks the rule is the input of a buffer that this stage put
+# beside a pin in an earlier round, a buffer beside it would leave the
+# same long wire, so the new buffer goes halfway between the net's driver
+# and the pins.  Returns the number of buffers.
+proc buffer_antenna_pins {block violations cell round} {
+    set inserted 0
+    dict for {net pins} $violations {
+        set sx 0.0
+        set sy 0.0
+        set found {}
+        set halfway 0
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                utl::error FLW 433 "antenna pin $name of net $net not found"
+            }
+            lassign [pin_location $block [get_full_name $pin]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend found $pin
+            if {[string match antenna_buffer_* [get_full_name [get_cells -of_objects $pin]]]} {
+                set halfway 1
+            }
+        }
+        set n [llength $found]
+        set x [expr {$sx / $n}]
+        set y [expr {$sy / $n}]
+        # The pins are on the net that they sit on now: a slew mend before
+        # may have moved them behind a new buffer
+        set current [get_full_name [get_nets -of_objects [lindex $found 0]]]
+        if {$halfway} {
+            set driver [net_driver_pin $current]
+            if {$driver eq ""} {
+                utl::error FLW 438 "antenna net $current has no single driver"
+            }
+            lassign [pin_location $block $driver] dx dy
+            set x [expr {($x + $dx) / 2.0}]
+            set y [expr {($y + $dy) / 2.0}]
+        }
+        insert_buffer -net $current -load_pins $found -buffer_cell $cell -location [list $x $y] \
+            -buffer_name antenna_buffer_${round}_$inserted -net_name antenna_net_${round}_$inserted
+        utl::info FLW 434 [format "round %d: buffer %s %d pins of %s at (%.1f, %.1f): %s" $round \
+            [expr {$halfway ? "halfway to" : "beside"}] $n $net $x $y [join $pins " "]]
+        incr inserted
+    }
+    return $inserted
+}
+
+set_case_analysis 0 [get_ports scan_enable]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+unset_case_analysis [get_ports scan_enable]
+unset_path_exceptions -hold -from [get_ports pix_rst_n]
+unset_path_exceptions -hold -from [get_ports reg_rst_n]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+utl::info FLW 435 [format "first round as extracted: worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
+    $setup_slack $hold_slack [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+check_antennas -report_file $build_dir/reports/6_4_antennas_before.rpt
+set violations [antenna_violations $build_dir/reports/6_4_antennas_before.rpt]
+utl::info FLW 436 "[dict size $violations] nets break an antenna rule on the first round's wires"
+
+set block [ord::get_db_block]
+set before [master_by_instance $block]
+set pins_before [routed_net_pins $block]
+global_route -start_incremental
+
+# Slew and capacitance by the first round's rules, judged before any
+# change, so that every figure comes from extracted wires
+set mended [mend_routed_limits $block ss_100C_1v60 $eco_limit_margin $eco_limit_buffer]
+set antenna_buffers [buffer_antenna_pins $block $violations $mend_antenna_buffer 0]
+sta::find_timing_cmd 1
+
+# The new nets have no extracted wire, so the figures below count their
+# pins only; setup and hold are repaired where this round broke them
+set_case_analysis 0 [get_ports scan_enable]
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e9}]
+if {$setup_after < $mend_setup_target} {
+    repair_timing -setup -setup_margin $mend_setup_target -skip_last_gasp
+}
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e9}]
+unset_case_analysis [get_ports scan_enable]
+if {[sta::worst_slack_cmd min] * 1e9 < $mend_hold_target} {
+    repair_timing -hold -hold_margin $mend_hold_target -max_buffer_percent 1
+}
+utl::info FLW 439 [format "after the changes (their new nets without wires): worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
+    $setup_after [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+set changed [place_changed_cells $block $before]
+set destroyed [destroy_touched_wires $block $changed $pins_before]
+global_route -end_incremental -allow_congestion
+utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the limit mending, $antenna_buffers antenna buffers), $destroyed wires destroyed for the reroute"
+
+utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
+detailed_route \
+    -output_drc $build_dir/reports/6_4_mend_drc.rpt \
+    -droute_end_iter $drt_end_iteration \
+    -verbose 1
+
+save_stage 6_4_mend
+
+# Nets that still break an antenna rule after the route get a buffer
+# round of their own.  The diode repair is not used here: on H1i's first
+# try it added 106 diodes for 6 nets, and the detailed route after it
+# stopped with DRT-0352 (input route guides congested).
+for {set round 1} {$round <= $mend_antenna_rounds} {incr round} {
+    set report $build_dir/reports/6_4_antennas_$round.rpt
+    check_antennas -report_file $report
+    set violations [antenna_violations $report]
+    utl::info FLW 440 "[dict size $violations] nets break an antenna rule after route [expr {$round - 1}] of the second repair round"
+    if {![dict size $violations]} break
+    set before [master_by_instance $block]
+    set pins_before [routed_net_pins $block]
+    global_route -start_incremental
+    buffer_antenna_pins $block $violations $mend_antenna_buffer $round
+    set changed [place_changed_cells $block $before]
+    set destroyed [destroy_touched_wires $block $changed $pins_before]
+    global_route -end_incremental -allow_congestion
+    utl::info FLW 441 "antenna round $round: [llength $changed] instances added, $destroyed wires destroyed for the reroute"
+    utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
+    detailed_route \
+        -output_drc $build_dir/reports/6_4_mend_drc.rpt \
+        -droute_end_iter $drt_end_iteration \
+        -verbose 1
+    save_stage 6_4_mend
+}
+check_antennas -report_file $build_dir/reports/6_4_antennas.rpt
