@@ -33,6 +33,8 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   6_4_mend.odb         second repair round: what the first round's own
 #                        changes and reroute left (slew, antenna)
 #   6_5_antenna.odb      diodes beside the last pins that break an antenna rule
+#   6_6_mend.odb         third repair round, by mend.tcl on 6_5_antenna.odb:
+#                        what the second round's reroute broke
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it
 # Each .odb has a .def beside it for the floorplan check and the picture.
 SYNTH_NETLIST  := $(BUILD_DIR)/1_synth.v
@@ -46,6 +48,7 @@ ROUTE_DB       := $(BUILD_DIR)/6_2_route.odb
 ECO_DB         := $(BUILD_DIR)/6_3_eco.odb
 MEND_DB        := $(BUILD_DIR)/6_4_mend.odb
 ANTENNA_DB     := $(BUILD_DIR)/6_5_antenna.odb
+MEND2_DB       := $(BUILD_DIR)/6_6_mend.odb
 FINAL_DB       := $(BUILD_DIR)/6_final.odb
 FINAL_GDS      := $(BUILD_DIR)/6_final.gds
 LOG_DIR        := $(BUILD_DIR)/logs
@@ -56,7 +59,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route eco mend antenna-fix final gds signoff handoff ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route eco mend antenna-fix mend-again final gds signoff handoff ci-flow early check-floorplan \
         check-floorplan-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -110,8 +113,11 @@ $(STAMP_DIR)/mend.hash: FORCE $(ECO_DB)
 $(STAMP_DIR)/antenna_fix.hash: FORCE $(MEND_DB)
 	$(call content_stamp,$(MEND_DB) flow/udcc/antenna_fix.tcl flow/udcc/repair.tcl $(FLOW_COMMON),)
 
-$(STAMP_DIR)/final.hash: FORCE $(ANTENNA_DB)
-	$(call content_stamp,$(ANTENNA_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/mend_again.hash: FORCE $(ANTENNA_DB)
+	$(call content_stamp,$(ANTENNA_DB) flow/udcc/eco_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+
+$(STAMP_DIR)/final.hash: FORCE $(MEND2_DB)
+	$(call content_stamp,$(MEND2_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/gds.hash: FORCE $(FINAL_DB)
 	$(call content_stamp,$(FINAL_DB:.odb=.def) $(GDS_INPUTS) $(KLAYOUT_TEMPLATE),)
@@ -203,6 +209,12 @@ antenna-fix: $(ANTENNA_DB)
 
 $(ANTENNA_DB): $(STAMP_DIR)/antenna_fix.hash
 	$(OPENROAD) -no_init -exit flow/udcc/antenna_fix.tcl 2>&1 | tee $(LOG_DIR)/6_5_antenna.log
+
+mend-again: $(MEND2_DB)
+
+$(MEND2_DB): $(STAMP_DIR)/mend_again.hash
+	EXTRACT_FROM=6_5_antenna EXTRACT_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend_extract.log
+	MEND_FROM=6_5_antenna MEND_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend.log
 
 final: $(FINAL_DB)
 

@@ -36,13 +36,22 @@ set mend_hold_target  0.0
 # Rounds of antenna buffers after the first route, each with a route
 set mend_antenna_rounds 2
 
+# The round reads MEND_FROM (6_3_eco by default) and saves MEND_TO
+# (6_4_mend).  A third round (MEND_FROM=6_5_antenna, MEND_TO=6_6_mend)
+# mends what the second round's reroute broke: on H1j the net of _59134_,
+# a clkbuf_1 with ten loads within 50 um, was routed again because the
+# round had resized one of its loads, and came back with 111 fF of wire
+# (32 fF before), 145.2 fF against 81.49 fF at ss.
+set mend_from [expr {[info exists ::env(MEND_FROM)] ? $::env(MEND_FROM) : "6_3_eco"}]
+set mend_to   [expr {[info exists ::env(MEND_TO)] ? $::env(MEND_TO) : "6_4_mend"}]
+
 read_kit_views
-read_db $build_dir/6_3_eco.odb
+read_db $build_dir/$mend_from.odb
 
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    set spef $build_dir/6_4_mend_$corner.spef
+    set spef $build_dir/${mend_to}_$corner.spef
     if {![file exists $spef]} {
-        utl::error FLW 430 "$spef is missing: eco_extract.tcl with EXTRACT_FROM=6_3_eco writes it"
+        utl::error FLW 430 "$spef is missing: eco_extract.tcl with EXTRACT_FROM=$mend_from EXTRACT_TO=$mend_to writes it"
     }
     read_spef -corner $corner $spef
 }
@@ -114,8 +123,8 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 utl::info FLW 435 [format "first round as extracted: worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
     $setup_slack $hold_slack [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
-check_antennas -report_file $build_dir/reports/6_4_antennas_before.rpt
-set violations [antenna_violations $build_dir/reports/6_4_antennas_before.rpt]
+check_antennas -report_file $build_dir/reports/${mend_to}_antennas_before.rpt
+set violations [antenna_violations $build_dir/reports/${mend_to}_antennas_before.rpt]
 utl::info FLW 436 "[dict size $violations] nets break an antenna rule on the first round's wires"
 
 set block [ord::get_db_block]
@@ -151,18 +160,18 @@ utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the
 
 utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
 detailed_route \
-    -output_drc $build_dir/reports/6_4_mend_drc.rpt \
+    -output_drc $build_dir/reports/${mend_to}_drc.rpt \
     -droute_end_iter $drt_end_iteration \
     -verbose 1
 
-save_stage 6_4_mend
+save_stage $mend_to
 
 # Nets that still break an antenna rule after the route get a buffer
 # round of their own.  The diode repair is not used here: on H1i's first
 # try it added 106 diodes for 6 nets, and the detailed route after it
 # stopped with DRT-0352 (input route guides congested).
 for {set round 1} {$round <= $mend_antenna_rounds} {incr round} {
-    set report $build_dir/reports/6_4_antennas_$round.rpt
+    set report $build_dir/reports/${mend_to}_antennas_$round.rpt
     check_antennas -report_file $report
     set violations [antenna_violations $report]
     utl::info FLW 440 "[dict size $violations] nets break an antenna rule after route [expr {$round - 1}] of the second repair round"
@@ -177,9 +186,9 @@ for {set round 1} {$round <= $mend_antenna_rounds} {incr round} {
     utl::info FLW 441 "antenna round $round: [llength $changed] instances added, $destroyed wires destroyed for the reroute"
     utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
     detailed_route \
-        -output_drc $build_dir/reports/6_4_mend_drc.rpt \
+        -output_drc $build_dir/reports/${mend_to}_drc.rpt \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
-    save_stage 6_4_mend
+    save_stage $mend_to
 }
-check_antennas -report_file $build_dir/reports/6_4_antennas.rpt
+check_antennas -report_file $build_dir/reports/${mend_to}_antennas.rpt
