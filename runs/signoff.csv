@@ -3,7 +3,7 @@ udcc,bench_latency_cycles,10
 udcc,bench_mpixels_per_second,160
 udcc,bench_workload_end_ns,624000
 udcc,bench_workload_start_ns,184731
-udcc,cell_area_um2,1.2764e+06
+udcc,cell_area_um2,1.27643e+06
 udcc,core_area_um2,9.44725e+06
 udcc,die_area_um2,9.58627e+06
 udcc,excepted_endpoints,1036
@@ -12,8 +12,8 @@ udcc,hold_slack_ns,0.008827
 udcc,max_delays_ns,62.5
 udcc,multicycles,3
 udcc,period_ns,12.5
-udcc,power_mw,128.262
-udcc,setup_slack_ns,0.047247
+udcc,power_mw,128.263
+udcc,setup_slack_ns,0.047324
 udcc,synth_cells,69046
 udcc,timed_endpoints,66620
-udcc,wire_length_um,9.58654e+06
+udcc,wire_length_um,9.58627e+06
