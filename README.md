@@ -43,7 +43,7 @@ Closed:
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts; H1k's stages ran in turn on one folder, with the second round's first try stopped (DRT-0352) and its script changed before the second try (section 27). That the make chain rebuilds H1k as signed off is not shown.
+- `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts. Make reruns at commit ac684aa (runs/README.rst, section 27): `make gds` on a folder seeded with H1h's repair database rebuilt H1k's 6_4_mend, 6_5_antenna, 6_6_mend and final DEFs and netlist line for line (run H1m); `make eco` on H1's route repeated H1h's repair and first detailed route line for line and then stopped (run H1n) because the seeded folder had no reports/ folder. The stages write into reports/ without making it, so a seeded folder needs it made by hand.
 - The margins are thin: setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns. The skew step of the first round does not bound how late the registers behind a delayed clock gate come.
 - The mending step treats an antenna diode's pin as a load: on H1k it put a buffer halfway on net3188 for 64 pins that are all diodes (section 27).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
