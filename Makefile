@@ -29,7 +29,7 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   6_1_grt.odb          global routes, the tree's reroute and balance
 #   6_1_repair.odb       repair on the global routes and antenna diodes
 #   6_2_route.odb        detailed routes
-#   6_3_eco.odb          repair of the routed block where it misses
+#   6_3_route_repair.odb repair of the routed block where it misses
 #   6_4_mend.odb         second repair round: what the first round's own
 #                        changes and reroute left (slew, antenna)
 #   6_5_antenna.odb      diodes beside the last pins that break an antenna rule
@@ -45,7 +45,7 @@ CTS_DB         := $(BUILD_DIR)/5_cts.odb
 GRT_DB         := $(BUILD_DIR)/6_1_grt.odb
 GRT_REPAIR_DB  := $(BUILD_DIR)/6_1_repair.odb
 ROUTE_DB       := $(BUILD_DIR)/6_2_route.odb
-ECO_DB         := $(BUILD_DIR)/6_3_eco.odb
+ROUTE_REPAIR_DB := $(BUILD_DIR)/6_3_route_repair.odb
 MEND_DB        := $(BUILD_DIR)/6_4_mend.odb
 ANTENNA_DB     := $(BUILD_DIR)/6_5_antenna.odb
 MEND2_DB       := $(BUILD_DIR)/6_6_mend.odb
@@ -59,7 +59,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route eco mend antenna-fix mend-again final gds signoff handoff ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again final gds signoff handoff ci-flow early check-floorplan \
         check-floorplan-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -104,17 +104,17 @@ $(STAMP_DIR)/grt_repair.hash: FORCE $(GRT_DB)
 $(STAMP_DIR)/detail_route.hash: FORCE $(GRT_REPAIR_DB)
 	$(call content_stamp,$(GRT_REPAIR_DB) flow/udcc/detail_route.tcl $(FLOW_COMMON),)
 
-$(STAMP_DIR)/eco.hash: FORCE $(ROUTE_DB)
-	$(call content_stamp,$(ROUTE_DB) flow/udcc/eco_extract.tcl flow/udcc/eco.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/route_repair.hash: FORCE $(ROUTE_DB)
+	$(call content_stamp,$(ROUTE_DB) flow/udcc/route_extract.tcl flow/udcc/route_repair.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
-$(STAMP_DIR)/mend.hash: FORCE $(ECO_DB)
-	$(call content_stamp,$(ECO_DB) flow/udcc/eco_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/mend.hash: FORCE $(ROUTE_REPAIR_DB)
+	$(call content_stamp,$(ROUTE_REPAIR_DB) flow/udcc/route_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/antenna_fix.hash: FORCE $(MEND_DB)
 	$(call content_stamp,$(MEND_DB) flow/udcc/antenna_fix.tcl flow/udcc/repair.tcl $(FLOW_COMMON),)
 
 $(STAMP_DIR)/mend_again.hash: FORCE $(ANTENNA_DB)
-	$(call content_stamp,$(ANTENNA_DB) flow/udcc/eco_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+	$(call content_stamp,$(ANTENNA_DB) flow/udcc/route_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/final.hash: FORCE $(MEND2_DB)
 	$(call content_stamp,$(MEND2_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
@@ -151,74 +151,83 @@ $(BUILD_DIR)/kit/$(SRAM).lef: $(STAMP_DIR)/kit.hash
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
-	@mkdir -p $(LOG_DIR)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(YOSYS) -c flow/udcc/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
 	$(PYTHON) scripts/synth_units.py $(BUILD_DIR)/reports/synth_units.json | tee $(BUILD_DIR)/reports/synth_units.txt
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.hash
-	@mkdir -p $(LOG_DIR)
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
 place-global: $(GLOBAL_DB)
 
-$(GLOBAL_DB): $(STAMP_DIR)/place_global.hash
-	@mkdir -p $(LOG_DIR)
+$(GLOBAL_DB): $(STAMP_DIR)/place_global.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/place_global.tcl 2>&1 | tee $(LOG_DIR)/3_place_global.log
 
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(STAMP_DIR)/place.hash
-	@mkdir -p $(LOG_DIR)
+$(PLACE_DB): $(STAMP_DIR)/place.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/place.tcl 2>&1 | tee $(LOG_DIR)/4_place.log
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(STAMP_DIR)/cts.hash
+$(CTS_DB): $(STAMP_DIR)/cts.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
 
 global-route: $(GRT_DB)
 
-$(GRT_DB): $(STAMP_DIR)/global_route.hash
+$(GRT_DB): $(STAMP_DIR)/global_route.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/global_route.tcl 2>&1 | tee $(LOG_DIR)/6_1_grt.log
 
 grt-repair: $(GRT_REPAIR_DB)
 
-$(GRT_REPAIR_DB): $(STAMP_DIR)/grt_repair.hash
+$(GRT_REPAIR_DB): $(STAMP_DIR)/grt_repair.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/grt_repair.tcl 2>&1 | tee $(LOG_DIR)/6_1_repair.log
 
 detail-route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(STAMP_DIR)/detail_route.hash
+$(ROUTE_DB): $(STAMP_DIR)/detail_route.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/detail_route.tcl 2>&1 | tee $(LOG_DIR)/6_2_route.log
 
-eco: $(ECO_DB)
+route-repair: $(ROUTE_REPAIR_DB)
 
-$(ECO_DB): $(STAMP_DIR)/eco.hash
-	$(OPENROAD) -no_init -exit flow/udcc/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_3_eco_extract.log
-	$(OPENROAD) -no_init -exit flow/udcc/eco.tcl 2>&1 | tee $(LOG_DIR)/6_3_eco.log
+$(ROUTE_REPAIR_DB): $(STAMP_DIR)/route_repair.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	$(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_3_route_repair_extract.log
+	$(OPENROAD) -no_init -exit flow/udcc/route_repair.tcl 2>&1 | tee $(LOG_DIR)/6_3_route_repair.log
 
 mend: $(MEND_DB)
 
-$(MEND_DB): $(STAMP_DIR)/mend.hash
-	EXTRACT_FROM=6_3_eco EXTRACT_TO=6_4_mend $(OPENROAD) -no_init -exit flow/udcc/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_4_mend_extract.log
+$(MEND_DB): $(STAMP_DIR)/mend.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	EXTRACT_FROM=6_3_route_repair EXTRACT_TO=6_4_mend $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_4_mend_extract.log
 	$(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_4_mend.log
 
 antenna-fix: $(ANTENNA_DB)
 
-$(ANTENNA_DB): $(STAMP_DIR)/antenna_fix.hash
+$(ANTENNA_DB): $(STAMP_DIR)/antenna_fix.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/antenna_fix.tcl 2>&1 | tee $(LOG_DIR)/6_5_antenna.log
 
 mend-again: $(MEND2_DB)
 
-$(MEND2_DB): $(STAMP_DIR)/mend_again.hash
-	EXTRACT_FROM=6_5_antenna EXTRACT_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend_extract.log
+$(MEND2_DB): $(STAMP_DIR)/mend_again.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	EXTRACT_FROM=6_5_antenna EXTRACT_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend_extract.log
 	MEND_FROM=6_5_antenna MEND_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend.log
 
 final: $(FINAL_DB)
 
-$(FINAL_DB): $(STAMP_DIR)/final.hash
+$(FINAL_DB): $(STAMP_DIR)/final.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) -no_init -exit flow/udcc/finish.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
 # ----------------------------------------------------------------------------
@@ -234,7 +243,8 @@ GDS_INPUTS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_s
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(STAMP_DIR)/gds.hash
+$(FINAL_GDS): $(STAMP_DIR)/gds.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/kit
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
 	    --output $(BUILD_DIR)/kit/klayout.lyt --reference-dir $(BUILD_DIR) \
 	    --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \

@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set build_dir    $::env(BUILD_DIR)
 set kit_dir      $build_dir/kit
+file mkdir $build_dir/reports
 
 # Setup is judged at the slow corner and hold at the fast one.  The SRAM has
 # only a typical view, so the run-time copy stands in at both corners and the

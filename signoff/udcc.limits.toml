@@ -71,3 +71,8 @@ min = 160.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# Outline frozen with the RTL: the 2:1 core that 45% utilization gives the frozen design, with its die margin
+[[goal]]
+figure = "die_area_um2"
+max = 9.59e6

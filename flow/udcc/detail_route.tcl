@@ -22,7 +22,7 @@ detailed_route \
 
 # Antenna diodes go in on the global routes (grt_repair.tcl);
 # the nets that still break the rule here get diodes at the routed repair
-# (eco.tcl).
+# (route_repair.tcl).
 check_antennas -report_file $build_dir/reports/6_2_antennas.rpt
 
 save_stage 6_2_route

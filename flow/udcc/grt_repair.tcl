@@ -113,7 +113,7 @@ write_db $build_dir/6_1_repair_antennas.odb
 # global-route parasitics stopped with EST-0104 (inconsistent parasitics
 # state) in run H1, also after every net had been routed again, so this
 # pass works on placement estimates inside the incremental route, as the
-# routed repair does (eco.tcl), and setup is left to the first pass.
+# routed repair does (route_repair.tcl), and setup is left to the first pass.
 set before [master_by_instance $block]
 global_route -start_incremental
 estimate_parasitics -placement

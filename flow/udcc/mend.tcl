@@ -3,7 +3,7 @@
 # round's own changes and reroute left (stage 6_4_mend)
 # ============================================================================
 #
-# The first round (eco.tcl) judges the block on the extracted wires of the
+# The first round (route_repair.tcl) judges the block on the extracted wires of the
 # detailed route, but the nets that it makes itself have no extracted wire
 # in its view, and its antenna round adds diodes after its last look.  On
 # H1h, whose first round met setup at sign-off, that left:
@@ -15,7 +15,7 @@
 #    gives each SRAM input a gate area of 0.06 um2), which the diode repair
 #    left with GRT-0243 (it adds no diode to a net that has diodes).
 # This round reads the first round's database with its own extraction
-# (eco_extract.tcl with EXTRACT_FROM=6_3_eco), mends the slew and
+# (route_extract.tcl with EXTRACT_FROM=6_3_route_repair), mends the slew and
 # capacitance misses by the first round's rules, and puts a buffer beside
 # each pin that breaks an antenna rule, so that the long wire ends at the
 # buffer's larger gate, with the diodes that stand there, and the pin
@@ -36,13 +36,13 @@ set mend_hold_target  0.0
 # Rounds of antenna buffers after the first route, each with a route
 set mend_antenna_rounds 2
 
-# The round reads MEND_FROM (6_3_eco by default) and saves MEND_TO
+# The round reads MEND_FROM (6_3_route_repair by default) and saves MEND_TO
 # (6_4_mend).  A third round (MEND_FROM=6_5_antenna, MEND_TO=6_6_mend)
 # mends what the second round's reroute broke: on H1j the net of _59134_,
 # a clkbuf_1 with ten loads within 50 um, was routed again because the
 # round had resized one of its loads, and came back with 111 fF of wire
 # (32 fF before), 145.2 fF against 81.49 fF at ss.
-set mend_from [expr {[info exists ::env(MEND_FROM)] ? $::env(MEND_FROM) : "6_3_eco"}]
+set mend_from [expr {[info exists ::env(MEND_FROM)] ? $::env(MEND_FROM) : "6_3_route_repair"}]
 set mend_to   [expr {[info exists ::env(MEND_TO)] ? $::env(MEND_TO) : "6_4_mend"}]
 
 read_kit_views
@@ -51,11 +51,11 @@ read_db $build_dir/$mend_from.odb
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     set spef $build_dir/${mend_to}_$corner.spef
     if {![file exists $spef]} {
-        utl::error FLW 430 "$spef is missing: eco_extract.tcl with EXTRACT_FROM=$mend_from EXTRACT_TO=$mend_to writes it"
+        utl::error FLW 430 "$spef is missing: route_extract.tcl with EXTRACT_FROM=$mend_from EXTRACT_TO=$mend_to writes it"
     }
     read_spef -corner $corner $spef
 }
-# The SDC after the parasitics, as in eco.tcl
+# The SDC after the parasitics, as in route_repair.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_layer_settings
@@ -134,7 +134,7 @@ global_route -start_incremental
 
 # Slew and capacitance by the first round's rules, judged before any
 # change, so that every figure comes from extracted wires
-set mended [mend_routed_limits $block ss_100C_1v60 $eco_limit_margin $eco_limit_buffer]
+set mended [mend_routed_limits $block ss_100C_1v60 $route_limit_margin $route_limit_buffer]
 set antenna_buffers [buffer_antenna_pins $block $violations $mend_antenna_buffer 0]
 sta::find_timing_cmd 1
 

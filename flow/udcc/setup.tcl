@@ -167,8 +167,8 @@ set grt_layer_adjustments {
 # about a minute each, so the route is taken after 10
 set grt_overflow_iterations 10
 # Antenna diodes go in on the global routes (grt_repair.tcl) and, for the
-# nets that the routed wires still break, in the routed repair (eco.tcl),
-# each with this margin on the rule's ratio.  The routed repair's first
+# nets that the routed wires still break, in the routed repair
+# (route_repair.tcl), each with this margin on the rule's ratio.  The routed repair's first
 # round shares its detailed route with the timing repair; ANTENNA_ROUNDS
 # sets the number of rounds after it, each with a detailed route of its
 # own, and the run record says where a run changed it.
@@ -187,23 +187,23 @@ set drt_end_iteration 64
 # setup target keeps 0.05 ns for the reference pin of the port budgets,
 # which the repair picks with both corners loaded and sign-off at each
 # corner alone.
-set setup_eco_target 0.05
-set hold_eco_target  0.02
+set setup_route_target 0.05
+set hold_route_target  0.02
 # Every endpoint that misses is repaired: H1f's repair, bounded to the
 # worst 10% (8 of 82 endpoints), left 38 at sign-off.
-set eco_repair_tns   100
+set route_repair_tns   100
 # Slews and capacitances on the extracted wires within this margin (in
 # percent) of their limits are mended after repair_design, with this
 # buffer where a wire is cut
-set eco_limit_margin 10
-set eco_limit_buffer sky130_fd_sc_hd__buf_8
+set route_limit_margin 10
+set route_limit_buffer sky130_fd_sc_hd__buf_8
 # Useful skew on the clock gates whose enable misses the setup target: a
 # clkbuf_2 on a gate's CLK pin adds 0.19 ns (probe on H1f), up to two in a
 # chain, where the gate's registers launch with 0.1 ns to spare
-set eco_skew_cell     sky130_fd_sc_hd__clkbuf_2
-set eco_skew_delay    0.19
-set eco_skew_buffers  2
-set eco_skew_spare    0.1
+set route_skew_cell     sky130_fd_sc_hd__clkbuf_2
+set route_skew_delay    0.19
+set route_skew_buffers  2
+set route_skew_spare    0.1
 # A wire cut by that buffer takes with it the antenna diodes within this
 # distance (um, in x plus y) of its loads
 set antenna_diode_cell  sky130_fd_sc_hd__diode_2

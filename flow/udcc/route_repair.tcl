@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : repair of the last timing misses on the routed block
+# route_repair.tcl : repair of the last timing misses on the routed block
 # ============================================================================
 
 source flow/common.tcl
@@ -14,15 +14,15 @@ read_db $build_dir/6_2_route.odb
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The parasitics come from eco_extract.tcl, which extracts the same
+# The parasitics come from route_extract.tcl, which extracts the same
 # database in a session of its own, so that the routed wires stay as the
 # router wrote them.  The extraction is only seen by the timer once its
 # SPEF is read back: on F2c, without that, the stage read a worst slack of
 # 0.000 ns and repaired nothing.
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    set spef $build_dir/6_3_eco_$corner.spef
+    set spef $build_dir/6_3_route_repair_$corner.spef
     if {![file exists $spef]} {
-        utl::error FLW 407 "$spef is missing: eco_extract.tcl writes it"
+        utl::error FLW 407 "$spef is missing: route_extract.tcl writes it"
     }
     read_spef -corner $corner $spef
 }
@@ -76,7 +76,7 @@ utl::info FLW 402 "$antenna_nets nets break an antenna rule on the routed wires"
 # ran the detailed router on the kept wires met 22,732 violations after
 # its first pass and 0 after 13, in 59 minutes at 6 threads, with no
 # DRT-1010, and left 125 antenna nets (run record, section 24).
-if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses || $antenna_nets} {
+if {$setup_slack < $setup_route_target || $hold_slack < $hold_route_target || $slew_misses || $cap_misses || $antenna_nets} {
     set block [ord::get_db_block]
 
     if {$antenna_nets} {
@@ -84,16 +84,16 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         global_connect
     }
 
-    # The timing repair on the routed block runs unless ECO_TIMING is 0.
+    # The timing repair on the routed block runs unless ROUTE_REPAIR_TIMING is 0.
     # Up to run H1b the extraction ran in this session, and the detailed
     # router stopped in its first pass with DRT-1010 on the wires that the
     # extraction had reordered (G1f 255 nets, H1a 234, H1b 234, with and
     # without the timing repair).  With the extraction in its own session,
     # H1e (166 cells added or resized, 583 wires destroyed, 1,669 diodes)
     # routed to 0 violations in 12 passes, 55 minutes at 5 threads.
-    set eco_timing [expr {![info exists ::env(ECO_TIMING)] || $::env(ECO_TIMING)}]
-    if {!$eco_timing} {
-        utl::info FLW 405 "timing repair of the routed block left out (ECO_TIMING is 0)"
+    set route_timing [expr {![info exists ::env(ROUTE_REPAIR_TIMING)] || $::env(ROUTE_REPAIR_TIMING)}]
+    if {!$route_timing} {
+        utl::info FLW 405 "timing repair of the routed block left out (ROUTE_REPAIR_TIMING is 0)"
     }
 
     # Setup repair is bounded to the worst endpoints, so that few cells
@@ -101,25 +101,25 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
     # (run F3 at global route), so drivers are sized and buffered before
     # the timing repair.  The incremental global route gives the nets that
     # the repair makes their guides.
-    if {$eco_timing && ($setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_misses || $cap_misses)} {
+    if {$route_timing && ($setup_slack < $setup_route_target || $hold_slack < $hold_route_target || $slew_misses || $cap_misses)} {
         set before [master_by_instance $block]
         set pins_before [routed_net_pins $block]
         global_route -start_incremental
         if {$slew_misses || $cap_misses} {
-            repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+            repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
             # repair_design judges each wire by its own estimate; what the
             # extracted wires still break is mended by rule
-            mend_routed_limits $block ss_100C_1v60 $eco_limit_margin $eco_limit_buffer
+            mend_routed_limits $block ss_100C_1v60 $route_limit_margin $route_limit_buffer
         }
-        if {$setup_slack < $setup_eco_target} {
+        if {$setup_slack < $setup_route_target} {
             set_case_analysis 0 [get_ports scan_enable]
-            skew_late_gates $block $setup_eco_target $eco_skew_cell $eco_skew_delay $eco_skew_buffers $eco_skew_spare
-            repair_timing -setup -setup_margin $setup_eco_target -repair_tns $eco_repair_tns -skip_last_gasp
+            skew_late_gates $block $setup_route_target $route_skew_cell $route_skew_delay $route_skew_buffers $route_skew_spare
+            repair_timing -setup -setup_margin $setup_route_target -repair_tns $route_repair_tns -skip_last_gasp
             unset_case_analysis [get_ports scan_enable]
         }
         # Hold is judged again, since the useful skew takes hold slack
-        if {[sta::worst_slack_cmd min] * 1e9 < $hold_eco_target} {
-            repair_timing -hold -hold_margin $hold_eco_target -max_buffer_percent 2
+        if {[sta::worst_slack_cmd min] * 1e9 < $hold_route_target} {
+            repair_timing -hold -hold_margin $hold_route_target -max_buffer_percent 2
         }
         set changed [place_changed_cells $block $before]
         # The wires of the nets that the repair touched no longer reach
@@ -132,7 +132,7 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
 
     utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
     detailed_route \
-        -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+        -output_drc $build_dir/reports/6_3_route_repair_drc.rpt \
         -droute_end_iter $drt_end_iteration \
         -verbose 1
 
@@ -143,11 +143,11 @@ if {$setup_slack < $setup_eco_target || $hold_slack < $hold_eco_target || $slew_
         utl::info FLW 404 "antenna round [expr {$round + 1}] of the routed repair"
         utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
         detailed_route \
-            -output_drc $build_dir/reports/6_3_eco_drc.rpt \
+            -output_drc $build_dir/reports/6_3_route_repair_drc.rpt \
             -droute_end_iter $drt_end_iteration \
             -verbose 1
     }
     check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
 }
 
-save_stage 6_3_eco
+save_stage 6_3_route_repair

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_extract.tcl : extraction of the routed block for the routed repair
+# route_extract.tcl : extraction of the routed block for the routed repair
 # ============================================================================
 #
 # The extraction runs in a session of its own, which saves no database.
@@ -11,7 +11,7 @@
 # router wrote them (run record, section 25).
 #
 # The first repair round extracts the detailed route (6_2_route.odb) into
-# 6_3_eco_CORNER.spef; the second (mend.tcl) sets EXTRACT_FROM=6_3_eco and
+# 6_3_route_repair_CORNER.spef; the second (mend.tcl) sets EXTRACT_FROM=6_3_route_repair and
 # EXTRACT_TO=6_4_mend.
 
 source flow/common.tcl
@@ -20,7 +20,7 @@ set_thread_count $thread_count
 
 read_kit_views
 set extract_from [expr {[info exists ::env(EXTRACT_FROM)] ? $::env(EXTRACT_FROM) : "6_2_route"}]
-set extract_to   [expr {[info exists ::env(EXTRACT_TO)] ? $::env(EXTRACT_TO) : "6_3_eco"}]
+set extract_to   [expr {[info exists ::env(EXTRACT_TO)] ? $::env(EXTRACT_TO) : "6_3_route_repair"}]
 read_db $build_dir/$extract_from.odb
 
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
