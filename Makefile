@@ -319,7 +319,7 @@ runs/udcc_place_timing.txt: $(PLACE_DB)
 
 SIGNOFF_OUT ?= build/signoff
 
-test: test-model test-bench ci-flow early-global check-floorplan-fails checks-fail-cases reset-xsim
+test: test-model test-bench ci-flow early-global check-floorplan-fails checks-fail-cases reset-xsim eco-kit-test
 
 # Reference model, its accuracy bounds, and that the committed cases are its own
 test-model:
@@ -379,6 +379,7 @@ handoff: $(FINAL_GDS)
 	for corner in $(HANDOFF_CORNERS); do cp $(BUILD_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/udcc_$$corner.spef; done
 
 include mk/checks.mk
+include mk/eco.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -28,11 +28,12 @@ HOLD_DEF        ?= $(BUILD_DIR)/6_final.def
 RESET_NETLIST   ?= $(BUILD_DIR)/1_synth.v
 FINAL_NETLIST   ?= $(BUILD_DIR)/6_final.v
 SCAN_NETLIST    ?= $(FINAL_NETLIST)
+SRAM_CORNERS    ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: checks check-clock-tree check-hold-buffers reset-xsim reset-xsim-final scan-flush \
-        checks-fail-cases
+.PHONY: checks check-clock-tree check-sram-slew check-hold-buffers reset-xsim reset-xsim-final \
+        scan-flush checks-fail-cases
 
-checks: check-clock-tree check-hold-buffers reset-xsim reset-xsim-final scan-flush
+checks: check-clock-tree check-sram-slew check-hold-buffers reset-xsim reset-xsim-final scan-flush
 
 # ----------------------------------------------------------------------------
 # Checks of the built block
@@ -55,6 +56,23 @@ check-clock-tree:
 	        fi; \
 	        grep -E ' (PASS|FAIL|INFO)( |$$)' $$log | tee -a $(CHECKS_DIR)/clock_tree.txt; \
 	    done; \
+	done; \
+	exit $$status
+
+# One session per corner, in functional mode, kept and judged as above
+check-sram-slew:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/sram_slew.txt
+	@status=0; \
+	for corner in $(SRAM_CORNERS); do \
+	    log=$(CHECKS_DIR)/sram_slew_$$corner.log; \
+	    if ! CHECK_DB=$(CLOCK_DB) CHECK_SDC=constraints/udcc_func.sdc CHECK_CORNER=$$corner \
+	        CHECK_SPEF=$(CLOCK_SPEF_STEM)_$$corner.spef \
+	        CHECK_MACRO_LIBS=$(BUILD_DIR)/kit/$(CHECKS_SRAM).lib \
+	        $(OPENROAD) -no_init -exit scripts/check_sram_slew.tcl > $$log 2>&1; then \
+	        status=1; echo "SRAM pin slew check failed at $$corner, see $$log"; \
+	    fi; \
+	    grep -E ' (PASS|FAIL|INFO)( |$$)' $$log | tee -a $(CHECKS_DIR)/sram_slew.txt; \
 	done; \
 	exit $$status
 
@@ -92,6 +110,11 @@ CLOCK_CASE_SETTINGS := CHECK_DB=$(CLOCK_CASE)/clock_tree_over.v CHECK_TOP=clock_
     CHECK_LEFS="$(CHECKS_CELL_LEFS) $(KIT_SRAM)/lef/$(CHECKS_SRAM).lef" \
     CHECK_MACRO_LIBS=$(KIT_SRAM)/lib/$(CHECKS_SRAM)_TT_1p8V_25C.lib \
     CHECK_SDC=$(CLOCK_CASE)/clock_tree_over.sdc
+SRAM_CASE   := tests/cases/sram_slew_over
+SRAM_CASE_SETTINGS := CHECK_DB=$(SRAM_CASE)/sram_slew_over.v CHECK_TOP=sram_slew_over \
+    CHECK_LEFS="$(CHECKS_CELL_LEFS) $(KIT_SRAM)/lef/$(CHECKS_SRAM).lef" \
+    CHECK_MACRO_LIBS=$(KIT_SRAM)/lib/$(CHECKS_SRAM)_TT_1p8V_25C.lib \
+    CHECK_SDC=$(SRAM_CASE)/sram_slew_over.sdc
 
 checks-fail-cases:
 	@mkdir -p $(FAIL_DIR)
@@ -108,6 +131,25 @@ checks-fail-cases:
 	    cat $(FAIL_DIR)/clock_tree_unannotated.out; echo "check_clock_tree.tcl passed a tree without parasitics"; exit 1; fi
 	@grep -E '^clock_nets_without_parasitics [1-9][0-9]* FAIL' $(FAIL_DIR)/clock_tree_unannotated.out
 	@echo "check_clock_tree.tcl failed on clock nets without parasitics, as it must"
+
+	@if $(SRAM_CASE_SETTINGS) CHECK_SRAM_PINS=22 CHECK_SPEF=$(SRAM_CASE)/sram_slew_over.spef \
+	    $(OPENROAD) -no_init -exit scripts/check_sram_slew.tcl > $(FAIL_DIR)/sram_slew_over.out 2>&1; then \
+	    cat $(FAIL_DIR)/sram_slew_over.out; echo "check_sram_slew.tcl passed a weakly driven address"; exit 1; fi
+	@grep -E '^sram_pin_slew_max_ns_ss_100C_1v60 [0-9.]+ FAIL' $(FAIL_DIR)/sram_slew_over.out
+	@grep -E '^sram_pin_slew_violations_ss_100C_1v60 9 FAIL' $(FAIL_DIR)/sram_slew_over.out
+	@echo "check_sram_slew.tcl failed on the weakly driven address, as it must"
+
+	@if $(SRAM_CASE_SETTINGS) CHECK_SPEF=$(SRAM_CASE)/sram_slew_over.spef \
+	    $(OPENROAD) -no_init -exit scripts/check_sram_slew.tcl > $(FAIL_DIR)/sram_slew_count.out 2>&1; then \
+	    cat $(FAIL_DIR)/sram_slew_count.out; echo "check_sram_slew.tcl passed 22 pins for 220"; exit 1; fi
+	@grep -E '^sram_pins_ss_100C_1v60 22 FAIL' $(FAIL_DIR)/sram_slew_count.out
+	@echo "check_sram_slew.tcl failed on a short pin count, as it must"
+
+	@if $(SRAM_CASE_SETTINGS) CHECK_SRAM_PINS=22 CHECK_SPEF=$(SRAM_CASE)/unannotated.spef \
+	    $(OPENROAD) -no_init -exit scripts/check_sram_slew.tcl > $(FAIL_DIR)/sram_slew_unannotated.out 2>&1; then \
+	    cat $(FAIL_DIR)/sram_slew_unannotated.out; echo "check_sram_slew.tcl passed pins without parasitics"; exit 1; fi
+	@grep -E '^sram_pins_without_parasitics_ss_100C_1v60 9 FAIL' $(FAIL_DIR)/sram_slew_unannotated.out
+	@echo "check_sram_slew.tcl failed on address pins without parasitics, as it must"
 
 	@if $(PYTHON) scripts/check_hold_buffers.py --def tests/cases/hold_buffers_over/hold_buffers_over.def \
 	    --lef $(word 2,$(CHECKS_CELL_LEFS)) > $(FAIL_DIR)/hold_buffers_over.out 2>&1; then \

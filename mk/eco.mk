@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.mk : kit update for the ECO, its checks and tests
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PYTHON        ?= python3
+OPENROAD      ?= openroad
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
+ECO_BUILD_DIR ?= build/udcc_eco
+
+export FLOW_HOME PDK_ROOT
+
+ECO_KIT_DIR      := $(ECO_BUILD_DIR)/kit
+ECO_CHECKS_DIR   := $(ECO_BUILD_DIR)/checks
+ECO_TEST_DIR     := $(ECO_BUILD_DIR)/kit_test
+ECO_CASES        := tests/cases/kit_update
+
+# Kit inputs, read in place
+ECO_LIBERTY_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+ECO_LIBERTY      := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
+                        $(ECO_LIBERTY_DIR)/sky130_fd_sc_hd__$(corner).lib)
+ECO_RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ECO_RCX_CORNERS  := min nom max
+ECO_RCX_KIT      := $(foreach corner,$(ECO_RCX_CORNERS),$(ECO_RCX_DIR)/rules.openrcx.sky130A.$(corner).calibre)
+ECO_TECH_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ECO_PLATFORM_RC  := $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Next kit revision
+ECO_DONT_USE     := $(ECO_KIT_DIR)/dont_use.txt $(ECO_KIT_DIR)/dont_use.tcl
+ECO_LAYER_RC     := $(ECO_KIT_DIR)/layer_rc.tcl
+ECO_RCX_RULES    := $(foreach corner,$(ECO_RCX_CORNERS),$(ECO_KIT_DIR)/rules.openrcx.sky130A.$(corner).calibre)
+
+# Netlist that check-banned judges, DEF or Verilog
+BANNED_NETLIST   ?= $(ECO_BUILD_DIR)/6_final.def
+
+.PHONY: eco-kit check-banned eco-kit-test
+
+eco-kit: $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_RCX_RULES)
+
+# ----------------------------------------------------------------------------
+# Kit update
+# ----------------------------------------------------------------------------
+
+$(ECO_DONT_USE) &: scripts/kit_update.py $(ECO_LIBERTY)
+	$(PYTHON) scripts/kit_update.py dont-use $(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_KIT_DIR)
+
+$(ECO_LAYER_RC): scripts/kit_update.py flow/common.tcl flow/udcc/setup.tcl $(ECO_PLATFORM_RC)
+	$(PYTHON) scripts/kit_update.py layer-rc --flow flow --out $(ECO_KIT_DIR)
+
+$(ECO_RCX_RULES) &: scripts/kit_update.py $(ECO_RCX_KIT) $(ECO_TECH_LEF)
+	$(PYTHON) scripts/kit_update.py rules --tech-lef $(ECO_TECH_LEF) \
+	    $(addprefix --rules ,$(ECO_RCX_KIT)) --out $(ECO_KIT_DIR)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-banned: $(ECO_KIT_DIR)/dont_use.txt
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON) scripts/check_banned_cells.py --dont-use $< --netlist $(BANNED_NETLIST) \
+	    | tee $(ECO_CHECKS_DIR)/banned_cells.txt
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+# Each part must pass on the generated kit and fail on its bad input.  The
+# rules file without met2 is the kit's nominal file with every Metal 3
+# section (OpenRCX's number for met2) dropped, made here so that nothing
+# of the kit is committed.
+ECO_WITHOUT_MET2 := $(ECO_TEST_DIR)/without_met2/rules.openrcx.sky130A.nom.calibre
+
+eco-kit-test: eco-kit
+	@mkdir -p $(ECO_TEST_DIR) $(dir $(ECO_WITHOUT_MET2))
+
+	BUILD_DIR=$(ECO_TEST_DIR) KIT_TEST_DEF=$(ECO_CASES)/wires.def KIT_LAYER_RC=$(ECO_LAYER_RC) \
+	    $(OPENROAD) -no_init -exit $(ECO_CASES)/layer_rc.tcl > $(ECO_TEST_DIR)/layer_rc.out 2>&1 \
+	    || { cat $(ECO_TEST_DIR)/layer_rc.out; exit 1; }
+	@grep -v '^\[INFO' $(ECO_TEST_DIR)/layer_rc.out | sed -n '/^corner/,$$p'
+	@if BUILD_DIR=$(ECO_TEST_DIR) KIT_TEST_DEF=$(ECO_CASES)/wires.def KIT_LAYER_RC=/dev/null \
+	    $(OPENROAD) -no_init -exit $(ECO_CASES)/layer_rc.tcl > $(ECO_TEST_DIR)/layer_rc_frozen.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/layer_rc_frozen.out; echo "layer_rc.tcl passed the frozen layer RC"; exit 1; fi
+	@grep -E '^kit_layer_rc [0-9]+ FAIL' $(ECO_TEST_DIR)/layer_rc_frozen.out
+	@echo "layer_rc.tcl failed on the frozen layer RC, as it must"
+
+	KIT_TEST_DEF=$(ECO_CASES)/wires.def KIT_RULES_DIR=$(ECO_RCX_DIR) NEW_RULES_DIR=$(ECO_KIT_DIR) \
+	    $(OPENROAD) -no_init -exit $(ECO_CASES)/extract_wires.tcl > $(ECO_TEST_DIR)/extract_wires.out 2>&1 \
+	    || { cat $(ECO_TEST_DIR)/extract_wires.out; exit 1; }
+	@grep -v '^\[INFO' $(ECO_TEST_DIR)/extract_wires.out | sed -n '/^corner/,$$p'
+	@if KIT_TEST_DEF=$(ECO_CASES)/wires.def KIT_RULES_DIR=$(ECO_RCX_DIR) NEW_RULES_DIR=$(ECO_RCX_DIR) \
+	    $(OPENROAD) -no_init -exit $(ECO_CASES)/extract_wires.tcl > $(ECO_TEST_DIR)/extract_kit.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/extract_kit.out; echo "extract_wires.tcl passed the kit's own rules"; exit 1; fi
+	@grep -E '^kit_rules_scaling [0-9]+ FAIL' $(ECO_TEST_DIR)/extract_kit.out
+	@echo "extract_wires.tcl failed on the kit's own rules, as it must"
+
+	awk '/^Metal / { skip = ($$2 == 3) } !skip' $(ECO_RCX_DIR)/rules.openrcx.sky130A.nom.calibre > $(ECO_WITHOUT_MET2)
+	@if $(PYTHON) scripts/kit_update.py rules --tech-lef $(ECO_TECH_LEF) --rules $(ECO_WITHOUT_MET2) \
+	    --out $(ECO_TEST_DIR)/without_met2_scaled > $(ECO_TEST_DIR)/without_met2.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/without_met2.out; echo "kit_update.py scaled rules that lack met2"; exit 1; fi
+	@grep -E 'error: .* lacks met2 ' $(ECO_TEST_DIR)/without_met2.out
+	@echo "kit_update.py stopped on the rules that lack met2, as it must"
+
+	@if $(PYTHON) scripts/kit_update.py dont-use --liberty $(ECO_CASES)/no_delay_cells.lib \
+	    --out $(ECO_TEST_DIR)/no_delay_cells > $(ECO_TEST_DIR)/no_delay_cells.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/no_delay_cells.out; echo "kit_update.py passed a pattern that matches no cell"; exit 1; fi
+	@grep -E 'error: pattern dlygate4sd2_\* matches no cell' $(ECO_TEST_DIR)/no_delay_cells.out
+	@echo "kit_update.py stopped on the pattern that matches no cell, as it must"
+
+	@if $(PYTHON) scripts/check_banned_cells.py --dont-use $(ECO_KIT_DIR)/dont_use.txt \
+	    --netlist $(ECO_CASES)/banned_cells.v > $(ECO_TEST_DIR)/banned_cells.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/banned_cells.out; echo "check_banned_cells.py passed four banned instances"; exit 1; fi
+	@cat $(ECO_TEST_DIR)/banned_cells.out
+	@grep -E '^ +sky130_fd_sc_hd__mux4_2 +2$$' $(ECO_TEST_DIR)/banned_cells.out > /dev/null
+	@grep -E '^banned_instances 4 FAIL' $(ECO_TEST_DIR)/banned_cells.out > /dev/null
+	@echo "check_banned_cells.py failed on the four banned instances, as it must"
+	$(PYTHON) scripts/check_banned_cells.py --dont-use $(ECO_KIT_DIR)/dont_use.txt \
+	    --netlist $(ECO_CASES)/banned_cells_clean.def

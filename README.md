@@ -8,7 +8,7 @@ The picture is the routed block of run H1k (runs/README.rst, section 27), drawn 
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_eco, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,14 +36,14 @@ Closed:
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
 - Sign-off of the routed block: H1k, finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole in both modes at all three corners and reads SIGNOFF PASS (29 checks pass; frozen, rebuilt, levels, faults and record do not apply). signoff/pending is empty. The project's own checks pass on H1k's final folder: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset on both netlists; scan flush through all 8 chains; floorplan, pins, layers and chain balance.
-- The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder; H1, on the present core and clock tree, by the stage scripts from the floorplan on, and H1k by the stage scripts of `make eco`, `mend`, `antenna-fix`, `mend-again`, `final` and `gds` in a folder of its own.
+- The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder; H1, on the present core and clock tree, by the stage scripts from the floorplan on, and H1k by the stage scripts of `make route-repair`, `mend`, `antenna-fix`, `mend-again`, `final` and `gds` in a folder of its own.
 - Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24).
-- The routed repair in four stages (runs/README.rst, sections 25 to 27): the first round (`make eco`: diodes, repair of slew, capacitance and setup with the SDC read after the extracted parasitics, useful skew on the late clock gates, hold repair, one antenna round); the second round (`make mend`: extraction, mending of the pins that the first round's new nets break, antenna buffers and rounds); the diode fix (`make antenna-fix`: diodes beside the last pins that break an antenna rule); the third round (`make mend-again`: the mending again on the diode fix's wires).
+- The routed repair in four stages (runs/README.rst, sections 25 to 27): the first round (`make route-repair`: diodes, repair of slew, capacitance and setup with the SDC read after the extracted parasitics, useful skew on the late clock gates, hold repair, one antenna round); the second round (`make mend`: extraction, mending of the pins that the first round's new nets break, antenna buffers and rounds); the diode fix (`make antenna-fix`: diodes beside the last pins that break an antenna rule); the third round (`make mend-again`: the mending again on the diode fix's wires).
 - The hand-off views of H1k by the steps of `make handoff` (2 threads): a timing model at each corner in a session of its own, the SDC of both modes, the LEF abstract (232 pins in the team's order), the netlist (33 ports in order), GDS and SPEF per corner.
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts. Make reruns at commit ac684aa (runs/README.rst, section 27): `make gds` on a folder seeded with H1h's repair database rebuilt H1k's 6_4_mend, 6_5_antenna, 6_6_mend and final DEFs and netlist line for line (run H1m); `make eco` on H1's route repeated H1h's repair and first detailed route line for line and then stopped (run H1n) because the seeded folder had no reports/ folder. The stages write into reports/ without making it, so a seeded folder needs it made by hand.
+- `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts. Make reruns at commit ac684aa (runs/README.rst, section 27): `make gds` on a folder seeded with H1h's repair database rebuilt H1k's 6_4_mend, 6_5_antenna, 6_6_mend and final DEFs and netlist line for line (run H1m); `make route-repair` on H1's route repeated H1h's repair and first detailed route line for line and then stopped (run H1n) because the seeded folder had no reports/ folder. The stages write into reports/ without making it, so a seeded folder needs it made by hand.
 - The margins are thin: setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns. The skew step of the first round does not bound how late the registers behind a delayed clock gate come.
 - The mending step treats an antenna diode's pin as a load: on H1k it put a buffer halfway on net3188 for 64 pins that are all diodes (section 27).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, and the four-state reset simulation of the synthesized netlist.
 
-`make eco` extracts the routed block in a session of its own (flow/udcc/eco_extract.tcl) and then runs the routed repair (flow/udcc/eco.tcl); ECO_TIMING=0 leaves its timing repair out, and ANTENNA_ROUNDS sets the antenna rounds after its first route (1 by default; H1f ran with 0). `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `eco`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
+`make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out, and ANTENNA_ROUNDS sets the antenna rounds after its first route (1 by default; H1f ran with 0). `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
 
 ## Contents
 
