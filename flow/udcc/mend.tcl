@@ -114,6 +114,45 @@ proc buffer_antenna_pins {block violations cell round} {
     return $inserted
 }
 
+# SRAM address and mask pins whose slew passes limit, grouped by net and
+# macro
+proc slow_sram_pins {limit} {
+    set found {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"]] {
+        set name [get_full_name $pin]
+        if {![regexp {/(addr0|addr1|wmask0)\[} $name]} continue
+        if {[get_property $pin slew_max] > $limit} {
+            set net [get_full_name [get_nets -of_objects $pin]]
+            set macro [get_full_name [get_cells -of_objects $pin]]
+            dict lappend found [list $net $macro] $name
+        }
+    }
+    return $found
+}
+
+# A buffer beside each group of slow SRAM pins, so that the long wire ends
+# at the buffer and the pins keep a short wire of their own
+proc buffer_sram_pins {block groups cell} {
+    set inserted 0
+    dict for {key pins} $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach name $pins {
+            lassign [pin_location $block $name] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set n [llength $pins]
+        set x [expr {$sx / $n}]
+        set y [expr {$sy / $n}]
+        insert_buffer -net [lindex $key 0] -load_pins [get_pins $pins] -buffer_cell $cell -location [list $x $y] \
+            -buffer_name sram_buffer_$inserted -net_name sram_net_$inserted
+        utl::info FLW 442 [format "buffer beside %d pins of %s on %s at (%.1f, %.1f)" $n [lindex $key 1] [lindex $key 0] $x $y]
+        incr inserted
+    }
+    return $inserted
+}
+
 set_case_analysis 0 [get_ports scan_enable]
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 unset_case_analysis [get_ports scan_enable]
@@ -132,9 +171,36 @@ set before [master_by_instance $block]
 set pins_before [routed_net_pins $block]
 global_route -start_incremental
 
-# Slew and capacitance by the first round's rules, judged before any
-# change, so that every figure comes from extracted wires
+# The SRAM's view limits its address and mask pins to 0.04 ns, which the
+# run-time copy drops, so the flow holds them only to the SDC's 1.5 ns and
+# H1k reached 1.316 ns at ss.  This round holds them to 0.5 ns, the view's
+# limit for its other inputs, within the limit margin.
+set sram_pin_slew_limit 0.5
+set sram_pin_buffer     sky130_fd_sc_hd__buf_4
+set slow_pins [slow_sram_pins [expr {$sram_pin_slew_limit * (1.0 - $route_limit_margin / 100.0)}]]
+set sram_buffers [buffer_sram_pins $block $slow_pins $sram_pin_buffer]
+utl::info FLW 443 "[dict size $slow_pins] groups of SRAM address and mask pins over [expr {$sram_pin_slew_limit * (1.0 - $route_limit_margin / 100.0)}] ns at ss, $sram_buffers buffers"
+sta::find_timing_cmd 1
+
+# Slew and capacitance by the first round's rules, on the extracted wires
+# of every net that the SRAM buffers left as it was
 set mended [mend_routed_limits $block ss_100C_1v60 $route_limit_margin $route_limit_buffer]
+
+# Pins that now have a buffer beside them leave the antenna list
+set buffered_pins [concat {*}[dict values $slow_pins]]
+dict for {net pins} $violations {
+    set left {}
+    foreach pin $pins {
+        if {$pin ni $buffered_pins} {
+            lappend left $pin
+        }
+    }
+    if {[llength $left]} {
+        dict set violations $net $left
+    } else {
+        dict unset violations $net
+    }
+}
 set antenna_buffers [buffer_antenna_pins $block $violations $mend_antenna_buffer 0]
 sta::find_timing_cmd 1
 
@@ -156,7 +222,7 @@ utl::info FLW 439 [format "after the changes (their new nets without wires): wor
 set changed [place_changed_cells $block $before]
 set destroyed [destroy_touched_wires $block $changed $pins_before]
 global_route -end_incremental -allow_congestion
-utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the limit mending, $antenna_buffers antenna buffers), $destroyed wires destroyed for the reroute"
+utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the limit mending, $sram_buffers beside SRAM pins, $antenna_buffers antenna buffers), $destroyed wires destroyed for the reroute"
 
 utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
 detailed_route \
