@@ -319,7 +319,7 @@ runs/udcc_place_timing.txt: $(PLACE_DB)
 
 SIGNOFF_OUT ?= build/signoff
 
-test: test-model test-bench ci-flow early-global check-floorplan-fails checks-fail-cases reset-xsim eco-kit-test
+test: test-model test-bench ci-flow early-global check-floorplan-fails checks-fail-cases reset-xsim eco-kit-test eco-checks-fail-cases
 
 # Reference model, its accuracy bounds, and that the committed cases are its own
 test-model:

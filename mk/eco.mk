@@ -36,7 +36,7 @@ ECO_RCX_RULES    := $(foreach corner,$(ECO_RCX_CORNERS),$(ECO_KIT_DIR)/rules.ope
 # Netlist that check-banned judges, DEF or Verilog
 BANNED_NETLIST   ?= $(ECO_BUILD_DIR)/6_final.def
 
-.PHONY: eco-kit check-banned eco-kit-test
+.PHONY: eco-kit check-banned check-eco-changes eco-kit-test eco-checks-fail-cases
 
 eco-kit: $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_RCX_RULES)
 
@@ -63,9 +63,31 @@ check-banned: $(ECO_KIT_DIR)/dont_use.txt
 	$(PYTHON) scripts/check_banned_cells.py --dont-use $< --netlist $(BANNED_NETLIST) \
 	    | tee $(ECO_CHECKS_DIR)/banned_cells.txt
 
+# Changed share of the frozen standard cells, against the specification's 8%
+ECO_FROZEN_DEF   ?= build/udcc/6_final.def
+ECO_FINAL_DEF    ?= $(ECO_BUILD_DIR)/7_final.def
+
+check-eco-changes: $(ECO_KIT_DIR)/dont_use.txt
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON) scripts/eco_changes.py $(ECO_FROZEN_DEF) $(ECO_FINAL_DEF) --banned $< \
+	    | tee $(ECO_CHECKS_DIR)/eco_changes.txt
+
 # ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
+
+# The change count must fail on a case with four of ten cells changed and a
+# banned cell left
+ECO_CHANGES_CASE := tests/cases/eco_changes_over
+
+eco-checks-fail-cases: $(ECO_KIT_DIR)/dont_use.txt
+	@mkdir -p $(ECO_TEST_DIR)
+	@if $(PYTHON) scripts/eco_changes.py $(ECO_CHANGES_CASE)/frozen.def $(ECO_CHANGES_CASE)/eco.def \
+	    --banned $< > $(ECO_TEST_DIR)/eco_changes_over.out 2>&1; then \
+	    cat $(ECO_TEST_DIR)/eco_changes_over.out; echo "eco_changes.py passed four of ten cells changed"; exit 1; fi
+	@grep -E '^changed_share_pct 40.00 FAIL' $(ECO_TEST_DIR)/eco_changes_over.out
+	@grep -E '^banned_left 1 FAIL' $(ECO_TEST_DIR)/eco_changes_over.out
+	@echo "eco_changes.py failed on the over-limit case, as it must"
 
 # Each part must pass on the generated kit and fail on its bad input.  The
 # rules file without met2 is the kit's nominal file with every Metal 3
