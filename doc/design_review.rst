@@ -148,3 +148,48 @@ C4    high      A 64-bit gain word written as two 32-bit  The low half is staged
                 one half no longer covered the word.      refused and leaves the word unchanged         word, and a parity error planted
                                                           (interface specification, section 8.2).       with RAW_PARITY.
 ====  ========  ========================================  ============================================  ==================================
+
+4. Review of the signed-off block
+=================================
+
+The signed-off block H1k and the flow that made it were reviewed by reading
+the flow, the sign-off configuration and the run record. Each finding below
+names the run or check that measures it. "Rebuild" is the block that make
+builds from a clean checkout (run R1 of the run record).
+
+====  ========  ========================================  ============================================  ==================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ==================================
+F1    high      Sign-off holds the SRAM address and       The mending stage puts a buf_4 beside every   make check-sram-slew on the final
+                mask pins to the SDC's 1.5 ns, since the  group of address and mask pins of one net     layout at every corner, which
+                view's own 0.04 ns is met by no cell.     at one macro whose slew passes 0.45 ns at     fails above 0.5 ns. H1k fails it:
+                H1k reaches 1.316 ns at ss on             ss. The check reads all 220 pins at each      1.316, 0.927 and 0.635 ns at ss,
+                u_stress_blue_odd's addr1[3], while the   corner. The reason under                      tt and ff, with 122, 51 and 13
+                view holds its other inputs to 0.5 ns.    [[timing.macro_pin]] says what the pins are   pins over. Trial T1 and the
+                A flat setup table does not make a slow   held to and by what.                          rebuild give the after figures.
+                ramp at a decoder input safe.
+F2    medium    The plan claimed 0.4 ns of setup slack,   Plan, section 10, rewritten with the          The ECO's change count and cost
+                0.3 ns of insertion delay and 53,600 um2  measured margins and the instance count       measurement on the rebuild.
+                for the ECO, and took the 8% of 37,000    that the ECO's count takes (113,339 on H1k,
+                cells. H1k holds +0.047 ns, 0.130 ns and  8% being 9,067).
+                7 ps of skew.
+F3    medium    Skew at ss is 0.593 ns against 0.6 ns.    None in the frozen flow, whose setup slack    The own clock check on the
+                The useful-skew step of the routed        rests on that step. The ECO's clock repair    rebuild and on the ECO.
+                repair delays the registers behind a      bounds the latest and earliest clock pins
+                late gate with no bound on how late they  itself.
+                come, so the limit is met by 7 ps and
+                not by construction.
+F4    low       Stage 6_3_eco and make eco were a repair  Renamed 6_3_route_repair, make                make's stage list, the Makefile
+                round of the routed block, while the      route-repair, route_repair.tcl and            and the run record.
+                specification uses ECO for the kit        route_extract.tcl (commit 073e063).
+                update.
+F5    low       The stages wrote into reports/ without    Each stage makes its log and report folders   Trial T1 ran make on a folder
+                making it, so make on a seeded folder     and has the run-time kit views made first.    seeded with one database only.
+                stopped (runs H1m, H1n).
+F7    medium    The worst port path runs from in_valid    No change to the frozen RTL or floorplan.     scripts/port_paths.tcl on H1k and
+                through a buf_16 and four buffer levels   The plan, section 10.3, says what a next      on the rebuild lists every port
+                to about seventy degamma gate enables,    revision would change.                        whose driver or repeater is
+                and out_valid's buf_16 drives about 2.4                                                 banned, with its slack.
+                mm. The kit update bans buf_16 and slows
+                met1 to met3.
+====  ========  ========================================  ============================================  ==================================

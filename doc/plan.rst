@@ -631,30 +631,76 @@ two changes:
 - met1 to met3 capacitance per unit length scaled by 1.10, with resistance
   unchanged, in the flow's layer RC and in the extraction rules
 
-Banned instances are replaced in place first. A mux4 becomes a tree of three
-mux2 or mux2i, an xor3 or xnor3 a pair of two-input gates, clkbuf_16 and
-buf_16 a buf_12, and a delay gate a clkdlybuf4s15 where its shorter delay
-still meets hold, else a dlygate4sd3 where setup allows its longer delay. Remaining violations are
-then repaired with no more than 8% of the other standard-cell instances
-changed (about 2,960 of 37,000), with macros, pins and outline unchanged.
+10.1 Replacement
+----------------
 
-The frozen design holds three margins for the ECO. The table gives the reasons.
+Banned instances are replaced in place first. A mux4 becomes two mux2i on
+its earlier select and a mux2i of the original drive on the later one, so
+that the two inversions cancel. An xor3 or xnor3 becomes an xor2 on its two
+earlier inputs and a two-input gate of the original drive and function on
+the latest. clkbuf_16 and buf_16 become buf_12, and a delay gate a
+clkdlybuf4s15 where its shorter delay still meets hold, else a dlygate4sd3.
 
-=================================  ===========  ===================================================
-Margin                             Value        Reason
-=================================  ===========  ===================================================
-setup slack on ``pix_clk`` at ss   0.4 ns       10% more met1 to met3 capacitance costs about
-                                                0.1 ns on a full path, and a mux4 (1.27 ns) turned
-                                                into two mux2 levels (2 x 0.77 ns) about 0.27 ns
-                                                (Liberty, estimate)
-clock insertion delay              0.3 ns       ECO tree estimated 0.05 ns slower (section 7.1),
-                                                the rest for local repair on clock paths
-cell area                          53,600 um2   about 3,400 mux4 (estimate) grow by 3.8 to 11.3 um2
-                                                each (13,000 to 38,000 um2, Liberty areas)
-=================================  ===========  ===================================================
+Remaining violations are then repaired with no more than 8% of the frozen
+design's other standard-cell instances changed, with macros, pins and
+outline unchanged. The count takes every standard-cell instance of the
+frozen netlist (logic, buffers, clock cells and antenna diodes) and leaves
+out macros, taps, fill and decap, which join no signal net and which the
+fill stage removes and places again. An instance counts as changed when it
+is added, removed, resized, moved or reconnected. The replaced banned
+instances and the cells split from them are counted apart.
 
-White space is left around the knot multiplexers, which hold most of the mux4
-cells, so that their replacements legalize near their old sites.
+The table below gives the count on the signed-off block H1k (its final
+DEF, read by the ECO's own change count).
+
+=======================================  ============
+Figure                                   H1k
+=======================================  ============
+standard-cell instances                  113,339
+banned instances                         6,675
+of which buf_16                          3,245
+of which clkbuf_16                       1,383
+of which mux4 (all drives)               1,944
+of which xor3 and xnor3                  103
+8% of the standard-cell instances        9,067
+=======================================  ============
+
+10.2 Margins
+------------
+
+The plan held three margins in the frozen design for the ECO. None of the
+timing margins was held, as the table shows for H1k (whole sign-off at
+commit a7e0245 and the project's own checks).
+
+=================================  ===========  ==============================
+Margin                             Planned      Measured on H1k
+=================================  ===========  ==============================
+setup slack on ``pix_clk`` at ss   0.4 ns       +0.047 ns
+clock insertion delay at ss        0.3 ns       0.130 ns (3.370 ns)
+clock skew at ss                   none         0.007 ns (0.593 ns)
+cell area to 45.5% utilization     53,600 um2   67,150 um2 (44.79%)
+=================================  ===========  ==============================
+
+The setup slack is taken by the port paths from ``in_valid`` and
+``in_frame_start`` through the active-copy load into the enables of about
+seventy degamma clock-gate clones across the band, inside the 4 ns that the
+pin budget leaves. The skew rests on the useful skew of the routed repair,
+which delays the registers behind a late gate without a bound on how late
+they come. The ECO therefore repairs setup and the pixel tree with the new
+RC and bounds the latest and earliest clock pins itself.
+
+10.3 Next revision
+------------------
+
+A next revision of the RTL and floorplan would change the following, so
+that the port paths leave room for a kit change:
+
+- the active-copy load taken from a registered frame start and valid, so
+  that no input port reaches a clock-gate enable in the same cycle
+- the output rank placed against the east pins, so that the output nets
+  need no long repeated wire (``out_valid`` is driven over about 2.4 mm)
+- port buffers and repeaters of at most buf_12, so that a ban of the
+  largest drives leaves the port paths as they are
 
 11. Hierarchy
 =============
