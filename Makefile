@@ -59,7 +59,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again final gds signoff handoff ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again final gds signoff handoff handoff-views ci-flow early check-floorplan \
         check-floorplan-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -72,7 +72,7 @@ all: place
 # it, and is rewritten only when that hash changes, so a stage re-runs on a
 # change of content and never on a date alone.
 define content_stamp
-	@mkdir -p $(STAMP_DIR)
+	@mkdir -p $(dir $@)
 	@{ sha256sum $(sort $(1)); echo "$(2)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
@@ -338,8 +338,9 @@ early-global: $(GLOBAL_DB)
 # ----------------------------------------------------------------------------
 
 # Rebuilds the block to GDS, then runs every check of the sign-off command
-# and the project's own scripts.  Each part runs even when an earlier one
-# failed, and the target fails if any did.
+# and the project's own scripts, then builds the kit-update ECO from the
+# block and signs it off the same way (mk/eco.mk).  Each part runs even
+# when an earlier one failed, and the target fails if any did.
 # SIGNOFF_JOBS sets the cores of the sign-off command (its own default if unset)
 signoff: $(FINAL_GDS)
 	@status=0; \
@@ -348,6 +349,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DB:.odb=.def) CHECK_ARGS=--judge-scan \
 	    | tee $(BUILD_DIR)/reports/check_floorplan_final.txt || status=1; \
 	$(MAKE) --no-print-directory checks-fail-cases check-floorplan-fails || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_FROZEN_DIR=$(BUILD_DIR) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -360,7 +362,11 @@ signoff: $(FINAL_GDS)
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-handoff: $(FINAL_GDS)
+# Views of the frozen block, then of the ECO (mk/eco.mk), each in its own
+# folder
+handoff: handoff-views eco-handoff
+
+handoff-views: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_VIEW=model HANDOFF_CORNER=$$corner HANDOFF_SPEF_CORNER=$$corner \

@@ -17,7 +17,7 @@ proc read_banned_cells {} {
     global eco_kit_dir
     set file $eco_kit_dir/dont_use.txt
     if {![file readable $file]} {
-        utl::error FLW 600 "$file is missing: make eco-kit writes it"
+        utl::error FLW 650 "$file is missing: make eco-kit writes it"
     }
     set stream [open $file r]
     set cells {}
@@ -28,7 +28,7 @@ proc read_banned_cells {} {
     }
     close $stream
     if {![llength $cells]} {
-        utl::error FLW 601 "$file lists no cell"
+        utl::error FLW 651 "$file lists no cell"
     }
     return $cells
 }
@@ -40,7 +40,7 @@ proc set_eco_layer_settings {} {
     set_layer_settings
     set file $eco_kit_dir/layer_rc.tcl
     if {![file readable $file]} {
-        utl::error FLW 602 "$file is missing: make eco-kit writes it"
+        utl::error FLW 652 "$file is missing: make eco-kit writes it"
     }
     source $file
 }
@@ -51,7 +51,7 @@ proc eco_rules {corner} {
     set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
     set file $eco_kit_dir/rules.openrcx.sky130A.$rules.calibre
     if {![file readable $file]} {
-        utl::error FLW 603 "$file is missing: make eco-kit writes it"
+        utl::error FLW 653 "$file is missing: make eco-kit writes it"
     }
     return $file
 }
@@ -89,10 +89,10 @@ proc banned_instances {block} {
 proc report_banned {block tag} {
     set total 0
     dict for {master insts} [banned_instances $block] {
-        utl::info FLW 604 [format "%s: %6d %s" $tag [llength $insts] $master]
+        utl::info FLW 654 [format "%s: %6d %s" $tag [llength $insts] $master]
         incr total [llength $insts]
     }
-    utl::info FLW 605 "$tag: $total banned instances"
+    utl::info FLW 655 "$tag: $total banned instances"
     return $total
 }
 
@@ -137,4 +137,161 @@ proc eco_buffer_sram_pins {block groups cell stem} {
         incr inserted
     }
     return $inserted
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+proc eco_state {tag} {
+    set_case_analysis 0 [get_ports scan_enable]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    unset_case_analysis [get_ports scan_enable]
+    utl::info FLW 611 [format "%s: worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
+        $tag $setup [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# ----------------------------------------------------------------------------
+# Pixel tree
+# ----------------------------------------------------------------------------
+
+# The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss; the
+# repair aims inside them by the room that the reroute of its own nets
+# and the extraction may take
+set eco_insertion_bound 3.40
+set eco_skew_bound      0.52
+set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set eco_clock_rounds    3
+
+# Arrival of the pixel clock's rising edge at each register and macro clock
+# pin, from the port, without the constraints' 5% derate of every cell and
+# net on the tree, as the own clock check reads it
+proc eco_clock_arrivals {} {
+    set clock [get_clocks pix_clk]
+    set source [sta::find_pin [get_full_name [lindex [get_property $clock sources] 0]]]
+    set origin [expr {min([get_property $source arrival_max_rise], [get_property $source arrival_max_fall])}]
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        dict set arrivals [get_full_name $pin] [expr {($arrival - $origin) / 1.05}]
+    }
+    return $arrivals
+}
+
+proc eco_clock_state {tag} {
+    set arrivals [eco_clock_arrivals]
+    set values [dict values $arrivals]
+    set latest [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    utl::info FLW 630 [format "%s: pix_clk insertion %.3f ns, skew %.3f ns at ss (%d sinks)" \
+        $tag $latest [expr {$latest - $earliest}] [dict size $arrivals]]
+    return [list $latest $earliest]
+}
+
+# Sinks grouped by the net at their clock pin, with each group's earliest
+# and latest arrival
+proc eco_clock_groups {arrivals} {
+    set groups {}
+    dict for {pin arrival} $arrivals {
+        set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        if {[dict exists $groups $net]} {
+            lassign [dict get $groups $net] low high pins
+            dict set groups $net [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [concat $pins [list $pin]]]
+        } else {
+            dict set groups $net [list $arrival $arrival [list $pin]]
+        }
+    }
+    return $groups
+}
+
+# The cell that drives a clock cell's clock input, where that net has no
+# other load than antenna diodes, else ""
+proc eco_clock_stage_ahead {cell} {
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input && name =~ CLK"]
+    if {![llength $input]} {
+        set input [get_pins -quiet -of_objects $cell -filter "direction == input && name =~ A"]
+    }
+    if {[llength $input] != 1} {
+        return ""
+    }
+    set net [get_nets -of_objects $input]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_full_name $load] ne [get_full_name $input] &&
+            [get_property [get_cells -of_objects $load] ref_name] ne $::antenna_diode_cell} {
+            return ""
+        }
+    }
+    set driver [net_driver_pin [get_full_name $net]]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_cells -of_objects [get_pins $driver]]
+}
+
+# Brings the pixel tree within both bounds.  Groups that end late get a
+# stronger driver (the next allowed drive); groups that start before the
+# latest sink less the skew bound get a delay buffer between their driver
+# and their pins, only where the group's latest pin then stays within the
+# insertion bound.  Every round measures again, and the procedure reports
+# what is left outside the bounds.
+proc eco_bound_clock {block insertion_bound skew_bound} {
+    global eco_clock_delay_cell eco_clock_rounds
+    set sized 0
+    set delayed 0
+    for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+        set groups [eco_clock_groups [eco_clock_arrivals]]
+        set latest -1e30
+        dict for {net figures} $groups {
+            set latest [expr {max($latest, [lindex $figures 1])}]
+        }
+        set floor [expr {min($latest, $insertion_bound) - $skew_bound}]
+        set changes 0
+        dict for {net figures} $groups {
+            lassign $figures low high pins
+            set driver [net_driver_pin $net]
+            if {$driver eq ""} continue
+            if {$high > $insertion_bound} {
+                # The group's driver, else the one stage ahead of it where
+                # that stage drives nothing else
+                set cell [get_cells -of_objects [get_pins $driver]]
+                set bigger [next_drive_cell [get_property $cell ref_name]]
+                if {$bigger eq ""} {
+                    set cell [eco_clock_stage_ahead $cell]
+                    set bigger [expr {$cell eq "" ? "" : [next_drive_cell [get_property $cell ref_name]]}]
+                }
+                if {$bigger ne "" && [replace_cell $cell $bigger]} {
+                    utl::info FLW 631 [format "%s sized to %s: %d clock pins end at %.3f ns" [get_full_name $cell] $bigger [llength $pins] $high]
+                    incr sized
+                    incr changes
+                }
+            } elseif {$low < $floor} {
+                # A clkbuf_2 adds about 0.19 ns on a leaf net (frozen
+                # routed repair's probe on H1f)
+                if {$high + 0.19 > min($latest, $insertion_bound)} continue
+                # Only a leaf net, whose loads are the group's pins and
+                # antenna diodes, so that no other group moves with it
+                set other 0
+                foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+                    if {[get_full_name $load] ni $pins && [get_property [get_cells -of_objects $load] ref_name] ne $::antenna_diode_cell} {
+                        set other 1
+                        break
+                    }
+                }
+                if {$other} continue
+                lassign [pin_location $block $driver] x y
+                insert_buffer -net $net -buffer_cell $eco_clock_delay_cell -location [list $x $y] \
+                    -buffer_name eco_clock_delay_$delayed -net_name eco_clock_net_$delayed
+                utl::info FLW 632 [format "%d clock pins on %s start at %.3f ns: delay buffer" [llength $pins] $net $low]
+                incr delayed
+                incr changes
+            }
+        }
+        sta::find_timing_cmd 1
+        lassign [eco_clock_state "clock repair round [expr {$round + 1}]"] latest earliest
+        if {!$changes || ($latest <= $insertion_bound && $latest - $earliest <= $skew_bound)} break
+    }
+    if {$latest > $insertion_bound || $latest - $earliest > $skew_bound} {
+        utl::warn FLW 633 [format "pixel tree left at %.3f ns of insertion and %.3f ns of skew" $latest [expr {$latest - $earliest}]]
+    }
+    return [expr {$sized + $delayed}]
 }

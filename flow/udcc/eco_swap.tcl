@@ -27,14 +27,7 @@ set_dont_use [concat $dont_use_cells $banned_cells]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-proc report_eco_state {tag} {
-    set_case_analysis 0 [get_ports scan_enable]
-    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-    unset_case_analysis [get_ports scan_enable]
-    utl::info FLW 611 [format "%s: worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns, %d slew and %d capacitance misses" \
-        $tag $setup [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-report_eco_state "frozen block, new rules"
+eco_state "frozen block, new rules"
 report_banned $block "frozen block"
 
 # ----------------------------------------------------------------------------
@@ -173,7 +166,7 @@ dict for {master count} $replaced {
     utl::info FLW 615 [format "%6d %s replaced" $count $master]
 }
 sta::find_timing_cmd 1
-report_eco_state "after the replacements, new nets without wires"
+eco_state "after the replacements, new nets without wires"
 
 set changed [place_changed_cells $block $before]
 set destroyed [destroy_touched_wires $block $changed $pins_before]
