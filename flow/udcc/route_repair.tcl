@@ -136,17 +136,11 @@ if {$setup_slack < $setup_route_target || $hold_slack < $hold_route_target || $s
         -droute_end_iter $drt_end_iteration \
         -verbose 1
 
-    # Rerouted nets can break the antenna rule again
-    for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $antenna_margin -diode_only
-        global_connect
-        utl::info FLW 404 "antenna round [expr {$round + 1}] of the routed repair"
-        utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
-        detailed_route \
-            -output_drc $build_dir/reports/6_3_route_repair_drc.rpt \
-            -droute_end_iter $drt_end_iteration \
-            -verbose 1
-    }
+    # Nets that the route leaves breaking an antenna rule go to the
+    # mending stage's buffer rounds.  Diodes inserted here on the routed
+    # block congest the guides: on the rebuild R1, 629 diodes for 84 nets
+    # stopped the next detailed route with DRT-0352, as 106 diodes did on
+    # H1i's first try.
     check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
 }
 
