@@ -611,12 +611,50 @@ pixel reset stops it the same way, without setting the bit.
 The gain fetch reads the first tile column of each window line ahead of the
 line, after the previous line's last window pair (rule S2), and reads tile
 (0, 0) for the first window line of the next frame once a frame's window has
-passed. It reads tile (0, 0) again after any write to that tile up to the
-edge before a frame start, and every second cycle while the pixel logic is in
-reset, so that a window at (0, 0) is served from the first pair after the
-reset. A pixel therefore always uses the map as it stood
-when its tile column was read. Where a map write and the reading of a tile
-column fall within the same frame, the order is free.
+passed. From then until the next window pair it holds tile (0, 0), reads it
+again in the cycle after every write to that tile, and reads it every second
+cycle while the pixel logic is in reset, so that a window at (0, 0) is served
+from the first pair after the reset. A pixel therefore always uses the map as
+it stood when its tile column was read. Where a map write and the reading of a
+tile column fall within the same frame, the order is free.
+
+Tile (0, 0) is written by a register write of a gain word (section 8.2) and by
+the gain update, which writes it as its first tile. Two writes to it are at
+least two cycles apart, because port 0 is never accessed in two consecutive
+cycles. From the register port they are at least three transfers apart
+(``MAP_TILE`` and both halves of ``MAP_DATA``), which is more than 80
+``pix_clk`` cycles at the clock rates of section 4.1. The update writes the
+tile while map writes from the host are refused (section 8.3), so its write
+and a register write of the tile are thousands of cycles apart, or fall on
+either side of the frame start that stops the update. A write that would
+meet a fetch read of the same word waits one cycle (section 8.4), so no write
+shares its cycle with a read of tile (0, 0), and the read after each write
+follows it at the next edge. Of two writes before one frame start, the later
+one therefore decides the word that the frame uses, by the rule below.
+
+The word that a frame uses depends on the edge at which port 0 takes the
+write, counted from the frame-start edge f of section 9. The table gives it
+for a window at (0, 0), whose frame-start pair is also its first window pair.
+
+=========================  ========================================================
+Write taken at edge        Word used by the frame
+=========================  ========================================================
+f - 1 or earlier           the new word, from the first pair
+f                          the old word in the first three pairs of window line 0,
+                           which weight tile column 0, and the new word from window
+                           line 1 on
+after f                    order free, as for any write within a frame
+=========================  ========================================================
+
+The read after a write at edge f would fall in the cycle of the frame's first
+window pair, which reads tile column 1, so it is dropped. With the window
+elsewhere the frame-start pair is not a window pair, and a write up to edge f
+is used by the whole frame.
+
+The host cannot see these edges, so a host that needs the new word in the
+next frame from its first pair must have sampled the write's ``reg_ack``
+before it presents the frame start. Port 0 takes the write at least two
+``reg_clk`` periods before ``reg_ack`` rises.
 
 11. Conflicts and their outcomes
 ================================
@@ -631,6 +669,10 @@ gain fetch read and update or         the write waits one cycle if both hit one 
 register write on the same macro      one cycle; the pixel uses the word as read
 register write to the gain map in a   order free for tile columns read in that frame;
 frame that is not a stress frame      every later read returns the new word
+writes to tile (0, 0) before a frame  the frame uses the word of the last write taken by
+start with the window at (0, 0)       edge f - 1; a write taken at edge f reaches window line
+                                      1 on, and the first three pairs of line 0 keep the
+                                      word before it (section 10.5)
 stress read-modify-write and a        the read waits for a free pair of cycles and returns
 register read of the stress map       the word before or after the frame's updates of that
                                       tile (order free)

@@ -1316,8 +1316,13 @@ module udcc_tb;
         line_pairs = (window_x + 128) / 2 + rng.range(1, 4);
         push_gapped_frame(line_pairs, legal_lines() + rng.below(4), 3, MODE_MODEL,
                           int'(pending_control[WINDOW_Y]) - 2);
-        push_idle(30);
-        wait_flight_empty();
+
+        // Only tile rows 0 to 2 hold known gains, so a pixel reset cuts the
+        // frame once their lines and stress writes have passed. The rest of
+        // the window would run unchecked.
+        while (commit_pending || position_line < active_window_y + 13)
+            @(negedge pix_clk);
+        cut_frame();
         stress_model = 1'b0;
         $display("INFO %0d modelled stress updates", stress_updates);
         if (pairs_model_checked < 10 * 64)
@@ -1866,7 +1871,7 @@ module udcc_tb;
             if (status[STRESS_FRAME] !== stress_expected[frame] || status[MAPS_BUSY] !== stress_expected[frame])
                 fail($sformatf("STATUS %h inside the frame, stress frame expected %b", status, stress_expected[frame]));
             wait_stream_empty();
-            pix_cycles(300);
+            pix_cycles(64);
             read_status(status);
             if (status[STRESS_FRAME] !== stress_expected[frame] || status[MAPS_BUSY] !== stress_expected[frame] ||
                 status[UPDATE_RUNNING] !== 1'b0)
@@ -2932,7 +2937,8 @@ module udcc_tb;
 
     // Tile (0, 0) for a window at (0, 0), rewritten by a write that a pixel
     // reset overtakes and by one just before a frame start, in the frames
-    // of the stress frame count.
+    // of the stress frame count, then by two writes placed around the
+    // frame-start edge.
     task automatic test_frame_start();
         int degamma_knot [KNOTS];
         int regamma_knot [KNOTS];
@@ -2947,6 +2953,211 @@ module udcc_tb;
         write_register(WINDOW_Y, 32'd0);
         write_register(CONTROL, 32'd1);
         stress_frame_sequence(64);
+        test_origin_write_edge();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Two writes of tile (0, 0) just before a frame start
+    // ------------------------------------------------------------------------
+
+    // The first word goes in three transfers ahead of the second, about as
+    // close as the register port allows. The frame start is placed at
+    // an offset from the request of the second high half, and the frame is
+    // cut by a pixel reset once two lines have left. The frame must take the
+    // second word from its first pair, or, when the write lands on its
+    // frame-start edge, keep the first word in pairs 0 to 2 of window line 0.
+    logic [63:0] origin_first;
+    logic [63:0] origin_second;
+    logic [59:0] origin_codes;
+    int          origin_points = 0;
+    int          origin_last_request = 0;
+    int          origin_last_acknowledge = 0;
+
+    // outcome 0: second word throughout, 1: first word in pairs 0 to 2 of
+    // line 0, -1: neither
+    task automatic origin_outcome(int frame_edge, output int outcome);
+        logic [59:0] second_expected;
+        logic [59:0] first_expected;
+        bit          known;
+        bit          second_all;
+        bit          first_head;
+        bit          second_rest;
+        bit          apart;
+        int          pair_edge;
+
+        second_all  = 1'b1;
+        first_head  = 1'b1;
+        second_rest = 1'b1;
+        apart       = 1'b0;
+        for (int j = 0; j < 2 * 64; j++) begin
+            pair_edge = frame_edge + (j / 64) * 68 + j % 64;
+            if (!kept_output.exists(pair_edge)) begin
+                fail($sformatf("pair %0d of line %0d never left", j % 64, j / 64));
+                outcome = -1;
+                return;
+            end
+            gain_map[0] = origin_second;
+            known = model_pair(kept_input[pair_edge], j % 64, j / 64, second_expected);
+            if (!known) begin
+                fail("no model of the frame");
+                outcome = -1;
+                return;
+            end
+            if (kept_output[pair_edge] !== second_expected)
+                second_all = 1'b0;
+            if (j < 3) begin
+                gain_map[0] = origin_first;
+                known = model_pair(kept_input[pair_edge], j, 0, first_expected);
+                if (kept_output[pair_edge] !== first_expected)
+                    first_head = 1'b0;
+                if (first_expected !== second_expected)
+                    apart = 1'b1;
+            end else if (kept_output[pair_edge] !== second_expected) begin
+                second_rest = 1'b0;
+            end
+        end
+        gain_map[0] = origin_second;
+        if (!apart)
+            fail("the two words give the same output in pairs 0 to 2");
+        outcome = second_all ? 0 : (first_head && second_rest) ? 1 : -1;
+    endtask
+
+    // One frame start offset pix_clk edges after the request of the second
+    // high half. With previous_frame, a whole frame ends four cycles before
+    // it (rule S2), so that the fetch holds tile (0, 0) from the read of the
+    // closing window instead of from a reset.
+    task automatic origin_write_point(int offset, bit previous_frame, output int outcome);
+        int phase;
+        int start;
+        int request;
+        int frame_edge;
+        int tag;
+        string result;
+
+        tag = 200 + origin_points;
+        origin_points++;
+        context_text = $sformatf("frame start %0d edges after the second write of tile (0, 0)", offset);
+        if (previous_frame)
+            context_text = {context_text, ", window closing 4 cycles before"};
+        origin_first  = random_gain_word(2048, 3071, 64);
+        origin_second = random_gain_word(6144, 8191, 64);
+        write_register(CONTROL, 32'd1);
+        commit();
+
+        // A whole frame whose last pair comes 4 cycles before the frame
+        // start. Requests rise at falling edges of reg_clk, which keep one
+        // phase against pix_clk, so the frame is placed to match.
+        if (previous_frame) begin
+            gain_volatile[0] = 1'b1;
+            @(negedge reg_clk);
+            phase = pix_edges;
+            start = pix_edges + 40;
+            start += ((phase - (start + 128 * 67 - offset)) % 4 + 4) % 4;
+            push_frame(64, 128, 3, MODE_MODEL, 0, start);
+        end
+
+        write_register(MAP_SELECT, 32'(MAP_GAIN));
+        write_register(MAP_TILE, 32'h0);
+        write_register(MAP_DATA, origin_first[31:0]);
+        write_register(MAP_DATA, origin_first[63:32]);
+        write_register(MAP_TILE, 32'h0);
+        write_register(MAP_DATA, origin_second[31:0]);
+
+        // The request rises at the falling edge of reg_clk after the wait,
+        // from an idle bridge, so that it lands at one edge in every point.
+        if (previous_frame) begin
+            request = start + 128 * 67 - offset;
+            while (pix_edges < request - 4)
+                @(negedge reg_clk);
+            if (pix_edges != request - 4)
+                fail($sformatf("falling edge of reg_clk at pix_clk edge %0d, %0d expected", pix_edges, request - 4));
+        end else begin
+            @(negedge reg_clk);
+            request = pix_edges + 4;
+        end
+        for (int i = 0; i < 3 * 64; i++) begin
+            push_cycle(1'b1, i % 64 == 0, i == 0, i % 64 < 3 ? origin_codes : random_codes(), MODE_KEEP, '0,
+                       i == 0 ? tag : 0, i == 0 ? request + offset : 0);
+            if (i % 64 == 63)
+                push_idle(4);
+        end
+        write_register(MAP_DATA, origin_second[63:32]);
+        if (host_raise_pixel != request)
+            fail($sformatf("second high half raised at edge %0d, %0d expected", host_raise_pixel, request));
+        origin_last_request     = host_raise_pixel;
+        origin_last_acknowledge = host_done_pixel;
+
+        while (!tag_edge.exists(tag))
+            @(negedge pix_clk);
+        frame_edge = tag_edge[tag];
+        until_pix_edge(frame_edge + 2 * 68 + 12);
+        cut_frame();
+        gain_volatile[0] = 1'b0;
+
+        origin_outcome(frame_edge, outcome);
+        result = outcome == 0 ? "the second word" : outcome == 1 ? "the first word in pairs 0 to 2" : "neither";
+        $display("INFO %s: request at edge %0d, frame start %0d, acknowledge %0d, frame took %s", context_text,
+                 origin_last_request, frame_edge, origin_last_acknowledge, result);
+        if (outcome < 0)
+            fail("frame took neither the second word throughout nor the first word in pairs 0 to 2 of line 0");
+        if (outcome != 0 && frame_edge > origin_last_acknowledge)
+            fail($sformatf("frame start at edge %0d, after the acknowledge seen at edge %0d, kept the first word",
+                           frame_edge, origin_last_acknowledge));
+        kept_input.delete();
+        kept_output.delete();
+        context_text = "";
+    endtask
+
+    // Search for the two neighbouring offsets that straddle the edge at
+    // which the second write lands, then the edge after it once more and
+    // the boundary after a whole frame.
+    task automatic test_origin_write_edge();
+        int low;
+        int high;
+        int middle;
+        int outcome;
+        int acknowledge_offset;
+
+        // The sequence ended on a stress frame, so the maps stay busy until a
+        // reset or the next frame start.
+        cut_frame();
+        for (int lane = 0; lane < 6; lane++)
+            origin_codes[lane * 10 +: 10] = 10'(600 + 37 * lane);
+
+        low = 2;
+        origin_write_point(low, 1'b0, outcome);
+        if (outcome != 1)
+            fail("a frame start 2 edges after the request took the second word of tile (0, 0)");
+
+        // the first frame start after the acknowledge takes the second word
+        high = origin_last_acknowledge - origin_last_request + 1;
+        origin_write_point(high, 1'b0, outcome);
+        if (outcome != 0)
+            fail($sformatf("a frame start %0d edges after the request, after its acknowledge, kept the first word",
+                           high));
+        while (high - low > 1) begin
+            middle = (low + high) / 2;
+            origin_write_point(middle, 1'b0, outcome);
+            if (outcome == 0)
+                high = middle;
+            else
+                low = middle;
+        end
+
+        // The write lands on edge request + low, at least two reg_clk
+        // periods ahead of the acknowledge.
+        origin_write_point(high + 1, 1'b0, outcome);
+        if (outcome != 0)
+            fail($sformatf("a frame start %0d edges after the request kept the first word", high + 1));
+        acknowledge_offset = origin_last_acknowledge - origin_last_request;
+        if (low + 8 >= acknowledge_offset)
+            fail($sformatf("second write landed %0d edges after its request, acknowledge seen after %0d", low,
+                           acknowledge_offset));
+        origin_write_point(high, 1'b1, outcome);
+        if (outcome != 0)
+            fail($sformatf("after a whole frame, a frame start %0d edges after the request kept the first word", high));
+        $display("INFO tile (0, 0) search: a frame start %0d edges after the second request takes its word, %0d edges after keeps the first in pairs 0 to 2, %0d frames",
+                 high, low, origin_points);
     endtask
 
     // ========================================================================
