@@ -186,6 +186,16 @@ F4    low       Stage 6_3_eco and make eco were a repair  Renamed 6_3_route_repa
 F5    low       The stages wrote into reports/ without    Each stage makes its log and report folders   Trial T1 ran make on a folder
                 making it, so make on a seeded folder     and has the run-time kit views made first.    seeded with one database only.
                 stopped (runs H1m, H1n).
+F6    low       A write to gain tile (0, 0) just before   No RTL change. A write that meets a read of   The frame_start run: writes at
+                a frame start re-reads the tile in the    the same word waits one cycle, so no write    offsets around the frame start,
+                cycle after it, and a read-back that      shares its cycle with a read of the tile and  the edge between the two outcomes
+                meets a window pair is dropped. Two       the later of two writes decides. Register     found by bisection and asserted,
+                writes two cycles apart before the frame  writes are over 80 cycles apart. The          and a write after a whole frame.
+                start could leave the frame on the first  interface specification, sections 10.5 and    Seen to fail with the expected
+                word.                                     11, gives the outcome of a write at each      outcome flipped.
+                                                          edge before the frame start and the host
+                                                          rule (reg_ack sampled before the frame
+                                                          start).
 F7    medium    The worst port path runs from in_valid    No change to the frozen RTL or floorplan.     scripts/port_paths.tcl on H1k and
                 through a buf_16 and four buffer levels   The plan, section 10.3, says what a next      on the rebuild lists every port
                 to about seventy degamma gate enables,    revision would change.                        whose driver or repeater is

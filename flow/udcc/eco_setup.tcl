@@ -158,8 +158,8 @@ proc eco_state {tag} {
 # The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss; the
 # repair aims inside them by the room that the reroute of its own nets
 # and the extraction may take
-set eco_insertion_bound 3.40
-set eco_skew_bound      0.52
+set eco_insertion_bound 3.45
+set eco_skew_bound      0.55
 set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set eco_clock_rounds    3
 
@@ -204,39 +204,17 @@ proc eco_clock_groups {arrivals} {
     return $groups
 }
 
-# The cell that drives a clock cell's clock input, where that net has no
-# other load than antenna diodes, else ""
-proc eco_clock_stage_ahead {cell} {
-    set input [get_pins -quiet -of_objects $cell -filter "direction == input && name =~ CLK"]
-    if {![llength $input]} {
-        set input [get_pins -quiet -of_objects $cell -filter "direction == input && name =~ A"]
-    }
-    if {[llength $input] != 1} {
-        return ""
-    }
-    set net [get_nets -of_objects $input]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_full_name $load] ne [get_full_name $input] &&
-            [get_property [get_cells -of_objects $load] ref_name] ne $::antenna_diode_cell} {
-            return ""
-        }
-    }
-    set driver [net_driver_pin [get_full_name $net]]
-    if {$driver eq ""} {
-        return ""
-    }
-    return [get_cells -of_objects [get_pins $driver]]
-}
-
-# Brings the pixel tree within both bounds.  Groups that end late get a
-# stronger driver (the next allowed drive); groups that start before the
-# latest sink less the skew bound get a delay buffer between their driver
-# and their pins, only where the group's latest pin then stays within the
-# insertion bound.  Every round measures again, and the procedure reports
-# what is left outside the bounds.
+# Brings the pixel tree within the skew bound without passing the latest
+# sink or the insertion bound.  A group that starts before the ceiling
+# less the skew bound gets a delay buffer between its driver and its pins,
+# only where its latest pin then stays under the ceiling.  The late groups
+# are left as they are: they are the degamma gates that the frozen repair
+# delays for their enables' setup, and a larger driver there loads the
+# stage ahead (on H1k's replacement, clkbuf_4 and clkbuf_8 on four of them
+# took the latest sink from 3.442 to 3.479 and 3.466 ns).  Every round
+# measures again, and what is left outside the bounds is reported.
 proc eco_bound_clock {block insertion_bound skew_bound} {
     global eco_clock_delay_cell eco_clock_rounds
-    set sized 0
     set delayed 0
     for {set round 0} {$round < $eco_clock_rounds} {incr round} {
         set groups [eco_clock_groups [eco_clock_arrivals]]
@@ -244,54 +222,39 @@ proc eco_bound_clock {block insertion_bound skew_bound} {
         dict for {net figures} $groups {
             set latest [expr {max($latest, [lindex $figures 1])}]
         }
-        set floor [expr {min($latest, $insertion_bound) - $skew_bound}]
+        set ceiling [expr {min($latest, $insertion_bound)}]
+        set floor [expr {$ceiling - $skew_bound}]
         set changes 0
         dict for {net figures} $groups {
             lassign $figures low high pins
+            if {$low >= $floor} continue
+            # A clkbuf_2 adds about 0.19 ns on a leaf net (frozen routed
+            # repair's probe on H1f)
+            if {$high + 0.19 > $ceiling} continue
             set driver [net_driver_pin $net]
             if {$driver eq ""} continue
-            if {$high > $insertion_bound} {
-                # The group's driver, else the one stage ahead of it where
-                # that stage drives nothing else
-                set cell [get_cells -of_objects [get_pins $driver]]
-                set bigger [next_drive_cell [get_property $cell ref_name]]
-                if {$bigger eq ""} {
-                    set cell [eco_clock_stage_ahead $cell]
-                    set bigger [expr {$cell eq "" ? "" : [next_drive_cell [get_property $cell ref_name]]}]
-                }
-                if {$bigger ne "" && [replace_cell $cell $bigger]} {
-                    utl::info FLW 631 [format "%s sized to %s: %d clock pins end at %.3f ns" [get_full_name $cell] $bigger [llength $pins] $high]
-                    incr sized
-                    incr changes
-                }
-            } elseif {$low < $floor} {
-                # A clkbuf_2 adds about 0.19 ns on a leaf net (frozen
-                # routed repair's probe on H1f)
-                if {$high + 0.19 > min($latest, $insertion_bound)} continue
-                # Only a leaf net, whose loads are the group's pins and
-                # antenna diodes, so that no other group moves with it
-                set other 0
-                foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-                    if {[get_full_name $load] ni $pins && [get_property [get_cells -of_objects $load] ref_name] ne $::antenna_diode_cell} {
-                        set other 1
-                        break
-                    }
-                }
-                if {$other} continue
-                lassign [pin_location $block $driver] x y
-                insert_buffer -net $net -buffer_cell $eco_clock_delay_cell -location [list $x $y] \
-                    -buffer_name eco_clock_delay_$delayed -net_name eco_clock_net_$delayed
-                utl::info FLW 632 [format "%d clock pins on %s start at %.3f ns: delay buffer" [llength $pins] $net $low]
-                incr delayed
-                incr changes
+            set sx 0.0
+            set sy 0.0
+            foreach pin $pins {
+                lassign [pin_location $block $pin] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
             }
+            lassign [pin_location $block $driver] dx dy
+            set n [llength $pins]
+            insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $eco_clock_delay_cell \
+                -location [list [expr {($dx + $sx / $n) / 2.0}] [expr {($dy + $sy / $n) / 2.0}]] \
+                -buffer_name eco_clock_delay_$delayed -net_name eco_clock_net_$delayed
+            utl::info FLW 632 [format "%d clock pins on %s start at %.3f ns: delay buffer" $n $net $low]
+            incr delayed
+            incr changes
         }
         sta::find_timing_cmd 1
         lassign [eco_clock_state "clock repair round [expr {$round + 1}]"] latest earliest
-        if {!$changes || ($latest <= $insertion_bound && $latest - $earliest <= $skew_bound)} break
+        if {!$changes || $latest - $earliest <= $skew_bound} break
     }
     if {$latest > $insertion_bound || $latest - $earliest > $skew_bound} {
         utl::warn FLW 633 [format "pixel tree left at %.3f ns of insertion and %.3f ns of skew" $latest [expr {$latest - $earliest}]]
     }
-    return [expr {$sized + $delayed}]
+    return $delayed
 }

@@ -8,7 +8,7 @@ The picture is the routed block of run H1k (runs/README.rst, section 27), drawn 
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates.
+The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. The rebuild of the frozen block by `make signoff` from a clean checkout (run R1) and the kit-update ECO are in progress and have no sign-off yet (Status, Open); the table is H1k's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,8 @@ The targets are those of the block implementation specification, Targets. RTL fr
 | Modes, scan, clock gating | func and shift; 8 chains; clock gates | 8 chains of 1,800 flops complete, length spread 0.00%; one lockup latch; flush pattern and complement through all 8 on the final netlist (3,608 shift cycles) | H1k, `check_floorplan.py --judge-scan`, `make scan-flush` |
 | Utilization and outline | 45% on a 2:1 rectangle | 44.79% (met), core 4,347.00 x 2,173.28 um (aspect 2.0002) | H1k, `check_floorplan.py --judge-scan` |
 | Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS (896,342 instances, 100,627 nets, 234 ports compared) and the kit's DRC deck (236 rules, SRAM layouts black-boxed, density not checked) pass; no net breaks an antenna rule; placement passes (taps within 13.8 um) | H1k, sign-off |
-| Electrical | slew and capacitance limits | no pin over a limit at any corner; worst slew at ss 1.316 ns (u_stress_blue_odd's addr1[3]) against 1.5 ns | H1k, sign-off |
+| Electrical | slew and capacitance limits | no pin over a limit at any corner; worst slew at ss 1.316 ns (u_stress_blue_odd's addr1[3]) against the SDC's 1.5 ns | H1k, sign-off |
+| SRAM address and mask pin slew | 0.5 ns, the macro view's limit for its other inputs | not met on H1k: 1.316, 0.927 and 0.635 ns at ss, tt and ff, 122, 51 and 13 of 220 pins over; the mending stage now buffers these pins (trial T1) | H1k, `make check-sram-slew` |
 | Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.026% on VPWR at 128.3 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | H1k, sign-off |
 | Size | about 37,000 placed cells | 69,046 synthesized cells; 63,706 cells with buffers and ties aside in the sign-off count; 113,339 standard cells placed besides taps, fill and decap (23,564 antenna diodes among them), and 87,541 taps | H1k, sign-off and its DEF |
 | Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | H1k, `make reset-xsim`, `reset-xsim-final` |
@@ -40,16 +41,22 @@ Closed:
 - Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24).
 - The routed repair in four stages (runs/README.rst, sections 25 to 27): the first round (`make route-repair`: diodes, repair of slew, capacitance and setup with the SDC read after the extracted parasitics, useful skew on the late clock gates, hold repair, one antenna round); the second round (`make mend`: extraction, mending of the pins that the first round's new nets break, antenna buffers and rounds); the diode fix (`make antenna-fix`: diodes beside the last pins that break an antenna rule); the third round (`make mend-again`: the mending again on the diode fix's wires).
 - The hand-off views of H1k by the steps of `make handoff` (2 threads): a timing model at each corner in a session of its own, the SDC of both modes, the LEF abstract (232 pins in the team's order), the netlist (33 ports in order), GDS and SPEF per corner.
+- The kit update by script at build time (`make eco-kit`, scripts/kit_update.py): the don't-use list found by pattern in the kit's Liberty (13 cells), the flow's layer RC and the three corners' extraction rules with met1 to met3 capacitance raised by 10%. `make eco-kit-test` shows a met2 wire at 1.1000 times its capacitance and a met4 wire at 1.0000 in every corner, and stops on rules that lack a layer; CI runs it.
+- Own checks added: SRAM address and mask pin slew at every corner (`make check-sram-slew`, part of `make checks`), banned instances (`make check-banned`), the ECO's change count against the frozen layout (`make check-eco-changes`, scripts/eco_changes.py) and the port buffers with their slack (scripts/port_paths.tcl). Each fails on its bad input in tests/cases/.
+- Writes to gain tile (0, 0) around a frame start: the interface specification, sections 10.5 and 11, gives the outcome and the host rule, and the `frame_start` run asserts it (doc/design_review.rst, F6).
+- The cost of the kit update on H1k before any edit (runs/README.rst, section 28): setup -0.344 ns at ss on 68 endpoints, clock-pin slew 152.81 ps at tt, pix_clk skew 0.621 ns at ss, 6,675 banned instances of 113,339 standard cells.
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- `make signoff` and `make handoff` have not run end to end from a clean checkout. G1 was built by `make` to detailed routing; H1 by the stage scripts. Make reruns at commit ac684aa (runs/README.rst, section 27): `make gds` on a folder seeded with H1h's repair database rebuilt H1k's 6_4_mend, 6_5_antenna, 6_6_mend and final DEFs and netlist line for line (run H1m); `make route-repair` on H1's route repeated H1h's repair and first detailed route line for line and then stopped (run H1n) because the seeded folder had no reports/ folder. The stages write into reports/ without making it, so a seeded folder needs it made by hand.
+- The clean rebuild R1 (`make signoff` in a fresh clone, 12 threads; runs/README.rst, section 28) has run from synthesis to the detailed route: synthesis, floorplan and global placement equal H1's line for line, placement and the clock tree differ only in the orientation of 28 buffers, and the detailed route took 2 h 12 min. Stage times so far: synthesis 4 min 50 s, floorplan 31 s, global placement 2 min 16 s, placement 8 min 46 s, clock tree 10 min 43 s, global route 10 min 42 s, repair on global routes 12 min 41 s, detailed route 2 h 12 min. The routed repair's first try stopped with DRT-0352 after its post-route diode round; that round now leaves the nets to the mending stage (commit 2ed8084), and `make signoff` was started again from the routed repair. R1 has no sign-off yet, and `make handoff` has not run on it.
+- The kit-update ECO (mk/eco.mk, flow/udcc/eco_*.tcl, signoff/udcc_eco.toml) is being tried on H1k (trials E1): the replacement of all 6,675 banned instances works, and the first repair round left setup at -0.054 ns on the port path from in_frame_start. Not yet run: the second round, the final stage, the ECO's sign-off and own checks, its hand-off views. The ECO's clock step bounds the earliest clock pins by delay buffers under a ceiling and leaves the latest as they are. Its repair round still inserts diodes after its route, which R1 showed can congest the guides.
+- `make signoff` now runs the ECO after the frozen block, and `make handoff` writes both designs' views; neither has run end to end.
 - The margins are thin: setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns. The skew step of the first round does not bound how late the registers behind a delayed clock gate come.
 - The mending step treats an antenna diode's pin as a load: on H1k it put a buffer halfway on net3188 for 64 pins that are all diodes (section 27).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
-- The twelve bench runs took 52 s together in H1k's sign-off run (49 s in H1h's), over the 40 s aim.
+- The twelve bench runs took 52 s together in H1k's sign-off run. After the passthrough run was cut short and the waits between frame counts shortened, a bench run took 37.6 s, but on a loaded machine the same binary's stress run varied from 7.4 to 13.6 s, so the gain is not shown; the simulated cycles fell only from 1,049,356 to 1,048,540, since the new tile (0, 0) check adds about 11,200.
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair routes the five non-default-rule nets anew; on H1k the own clock check finds every clock net whole and sign-off's LVS passes.
-- Weaknesses found by reasoning: two writes to tile (0, 0) two cycles apart just before a frame start can lose the second refresh read. The registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
+- Weaknesses found by reasoning: the registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
 
 ## Building and testing
 
@@ -59,9 +66,9 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, and the four-state reset simulation of the synthesized netlist.
+It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, the four-state reset simulation of the synthesized netlist, the kit-update script's test and the ECO change count's failing case.
 
-`make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out, and ANTENNA_ROUNDS sets the antenna rounds after its first route (1 by default; H1f ran with 0). `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
+`make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out. The nets that its route leaves breaking an antenna rule go to the mending stage; ANTENNA_ROUNDS now sets only the ECO repair's rounds. `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, then builds the ECO in `build/udcc_eco` (`make eco-swap`, `eco-repair`, `eco-mend`, `eco-final`, `eco-gds`) and runs `signoff run signoff/udcc_eco.toml --record` with the ECO's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff` and `build/udcc_eco/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -77,6 +84,6 @@ It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | OpenROAD and Yosys scripts by stage |
 | `scripts/` | floorplan, clock-tree, hold-buffer, reset and scan checks; synthesis report; layout pictures; pin order of the hand-off views |
-| `mk/` | make targets of the own checks |
-| `signoff/` | sign-off configuration, the locked limits, and the pending list of failing items |
+| `mk/` | make targets of the own checks and of the kit-update ECO |
+| `signoff/` | sign-off configurations of the frozen block and the ECO, the locked limits, and the pending list of failing items |
 | `runs/` | run table, run records, layout pictures, timing excerpt and the sign-off record (`signoff.csv`) |
