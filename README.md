@@ -24,7 +24,7 @@ The targets are those of the block implementation specification, Targets. RTL fr
 | Utilization and outline | 45% on a 2:1 rectangle | 44.79% (met), core 4,347.00 x 2,173.28 um (aspect 2.0002) | H1k, `check_floorplan.py --judge-scan` |
 | Routing and layout | met1 to met4 for signals, met5 for straps; DRC and LVS clean | routing, LVS (896,342 instances, 100,627 nets, 234 ports compared) and the kit's DRC deck (236 rules, SRAM layouts black-boxed, density not checked) pass; no net breaks an antenna rule; placement passes (taps within 13.8 um) | H1k, sign-off |
 | Electrical | slew and capacitance limits | no pin over a limit at any corner; worst slew at ss 1.316 ns (u_stress_blue_odd's addr1[3]) against the SDC's 1.5 ns | H1k, sign-off |
-| SRAM address and mask pin slew | 0.5 ns, the macro view's limit for its other inputs | not met on H1k: 1.316, 0.927 and 0.635 ns at ss, tt and ff, 122, 51 and 13 of 220 pins over; the mending stage now buffers these pins (trial T1) | H1k, `make check-sram-slew` |
+| SRAM address and mask pin slew | 0.5 ns, the macro view's limit for its other inputs | not met on H1k: 1.316, 0.927 and 0.635 ns at ss, tt and ff, 122, 51 and 13 of 220 pins over; with the mending stage's buffers, trial T1 (H1h's repair through the mend stages) passes: 0.449, 0.298 and 0.211 ns, none over | H1k and T1, `make check-sram-slew` |
 | Static IR drop | within 3% per rail, 5 mW per active SRAM | 0.026% on VPWR at 128.3 mW, fed over every met5 pin shape (estimate: zero-delay activity, typical SRAM power, ideal supplies at the pins) | H1k, sign-off |
 | Size | about 37,000 placed cells | 69,046 synthesized cells; 63,706 cells with buffers and ties aside in the sign-off count; 113,339 standard cells placed besides taps, fill and decap (23,564 antenna diodes among them), and 87,541 taps | H1k, sign-off and its DEF |
 | Four-state reset | no control output unknown after reset | 0 unknown on the synthesized and the final netlist | H1k, `make reset-xsim`, `reset-xsim-final` |
