@@ -159,8 +159,7 @@ The rails join the stripes, and the stripes the straps, through via stacks.
 The straps also cross each macro and join its met4 supply ring through
 via4. ``VPWR`` and ``VGND`` straps alternate at 13.6 um, and each one runs
 the full core width, from 10.12 um inside the west die edge to 10.12 um
-inside the east one. Note that the plan, section 5, gives wider straps at a
-coarser pitch (8.0 um at 200 um). The values above are those of the flow.
+inside the east one.
 
 The chip grid joins the block on these met5 straps and nowhere else. The
 abstract obstructs all layers from li1 to met5 over the whole block,
@@ -444,7 +443,7 @@ The figure therefore covers only the drop from the met5 straps to the
 cells. The drop in the chip grid up to the straps adds to it, and the chip
 must share its drop limit between its grid and the block. Sign-off does
 not analyse straps fed at their ends alone (section 3). The plan, section
-5.2, estimates that case by hand for its wider, coarser straps. Because the
+5.2, estimates that case by hand. Because the
 block is one flat level, the limit applies to it whole (plan, section 11).
 Measured power and drop are in the table of the README.
 

@@ -226,11 +226,18 @@ Its pins are the met5 straps, where the chip's grid joins the block.
 Layer   Direction   Width    Pitch per net      Reason for the pitch
 ======  ==========  =======  =================  ==================================
 met1    horizontal  0.48 um  5.44 um            cell rows
-met4    vertical    1.6 um   50 um              one stripe of each net in every
-                                                60 um channel
-met5    horizontal  8.0 um   200 um             two straps of each net across
+met4    vertical    1.6 um   27.14 um           the sky130hd platform's pitch
+met5    horizontal  1.6 um   27.2 um            the platform's pitch, with about
+                                                fifteen straps of each net across
                                                 every macro
 ======  ==========  =======  =================  ==================================
+
+The first estimate of this section took 8.0 um straps at 200 um and met4
+stripes at 50 um. The flow builds the platform's pitches instead, which
+section 5.2 shows to hold the drop limit with a wider margin, because the
+strap term depends on the ratio of pitch to width (17 against 25). The
+drop is taken over the built core width with the current density of
+section 5.1, which was estimated for a narrower band.
 
 The met5 straps cross every macro and join its met4 supply ring (``vccd1``,
 ``vssd1``) by via4 arrays. The met4 stripes stop at the macro halos.
@@ -277,34 +284,35 @@ resistance from the nominal technology LEF (via 4.50, via2 3.41, via3 3.41,
 via4 0.38 ohm a cut). For a wire fed at both ends, carrying a uniform current
 i per unit length over a length L, the largest drop is i r L^2 / 8::
 
-    strap   dV5 = J P5 (rho5 / W5) W^2 / 8        W = core width, 3,913 um
+    strap   dV5 = J P5 (rho5 / W5) W^2 / 8        W = core width, 4,347 um
     stripe  dV4 = J P4 (rho4 / W4) P5^2 / 8
     rail    dV1 = J (2 x 2.72 um) (rho1 / 0.48 um) P4^2 / 8
 
 The strap term dominates. With two thirds of the limit (36 mV) given to the
 straps at twice the estimated power, the straps need::
 
-    W5 >= 2 J P5 rho5 W^2 / (8 x 36 mV) = 6.6 um   at P5 = 200 um
+    P5 / W5 <= 8 x 36 mV / (2 J rho5 W^2) = 24
 
-and 8.0 um (five times the met5 minimum) is used. The table gives the drop
+The built straps have P5 / W5 = 27.2 / 1.6 = 17. The table gives the drop
 at the estimated power.
 
 ============================================  =========  ==================
 Part                                          Drop       Source
 ============================================  =========  ==================
-met5 straps, P5 / W5 = 25                     14.9 mV    formula, estimate
-met4 stripes, 200 um between straps           0.08 mV    formula, estimate
-met1 rails, 50 um between stripes             0.005 mV   formula, estimate
-via4 arrays at macros, 0.69 mA each           0.07 mV    formula, estimate
+met5 straps, P5 / W5 = 17                     12.5 mV    formula, estimate
+met4 stripes, 27.2 um between straps          0.001 mV   formula, estimate
+met1 rails, 27.14 um between stripes          0.001 mV   formula, estimate
+via4 arrays at macros                         0.07 mV    formula, estimate
 via stacks met1 to met4 and met4 to met5      0.02 mV    formula, estimate
-total                                         15.1 mV    0.84% of 1.8 V
+total                                         12.6 mV    0.70% of 1.8 V
 ============================================  =========  ==================
 
-At twice the estimated power the drop is 1.7%. These figures are estimates
-until sign-off reports its static drop from the workload power, and the
-strap term scales directly with that power. The highest current density is
-0.53 mA/um in a strap at its feed, against 10.17 mA/um that the LEF allows for
-met5.
+The via4 figure is that of two straps of each net across a macro, and the
+fifteen built ones share the current further. At twice the estimated power
+the drop is 1.4%. These figures are estimates until sign-off reports its
+static drop from the workload power, and the strap term scales directly
+with that power. The highest current density is 0.40 mA/um in a strap at
+its feed, against 10.17 mA/um that the LEF allows for met5.
 
 6. Timing budgets
 =================

@@ -72,7 +72,7 @@ lef = "$kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no sky130_fd_sc_hd cell drives over a placed net, and its setup and hold tables of these pins do not depend on slew; sign-off holds them to the SDC's 1.5 ns, the mending stage (mend.tcl) buffers them to 0.5 ns, the view's limit for its other inputs, and the own check make check-sram-slew fails any of them above 0.5 ns at any corner"
+reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no sky130_fd_sc_hd cell drives over a placed net, and its setup and hold tables of these pins do not depend on slew; sign-off holds them to the SDC's 1.5 ns, the frozen mending stage (mend.tcl) and each ECO repair round (eco_repair.tcl) buffer them to 0.5 ns, the view's limit for its other inputs, and the own check make check-sram-slew fails any of them above 0.5 ns at any corner"
 
 # ----------------------------------------------------------------------------
 # Crossings

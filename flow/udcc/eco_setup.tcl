@@ -332,6 +332,35 @@ proc eco_slow_clock_pins {corner aim} {
     return [list $found $worst]
 }
 
+# The sinks put back on the net that drives the buffer before them, and
+# the buffer and its net removed
+proc eco_undo_leaf_buffer {sinks} {
+    set inner [[sta::sta_to_db_pin [lindex $sinks 0]] getNet]
+    set buffer ""
+    foreach term [$inner getITerms] {
+        if {[$term isOutputSignal]} {
+            set buffer [$term getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 667 "no buffer drives [get_full_name [lindex $sinks 0]]"
+    }
+    set outer ""
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set outer [$term getNet]
+        }
+    }
+    foreach sink $sinks {
+        set pin [sta::sta_to_db_pin $sink]
+        $pin disconnect
+        $pin connect $outer
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+    sta::find_timing_cmd 1
+}
+
 # Mends the clock pins over the aim at tt.  The driver of their net is
 # sized to its next allowed drive; where it has none (sdlclkp_4 is the
 # largest clock gate), a clock buffer beside the net's pins takes them
@@ -371,7 +400,10 @@ proc eco_mend_clock_pin_slew {block insertion_bound} {
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
         }
-        # A clkbuf on a leaf net adds about 0.19 ns (as in eco_bound_clock)
+        # A clkbuf on a leaf net adds about 0.19 ns (as in eco_bound_clock);
+        # the arrival is measured again after the insertion, since on the
+        # rebuild's replacement one buffer took four pins from 3.419 to
+        # 3.530 ns
         if {$latest + 0.19 > $insertion_bound} {
             utl::warn FLW 659 [format "%d clock pins on %s over the slew aim, left: latest %.3f ns with a buffer passes %.3f ns" \
                 [llength $pins] $net [expr {$latest + 0.19}] $insertion_bound]
@@ -381,7 +413,20 @@ proc eco_mend_clock_pin_slew {block insertion_bound} {
         insert_buffer -net $net -load_pins $sinks -buffer_cell $eco_clock_pin_buffer \
             -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
             -buffer_name eco_clock_slew_$mended -net_name eco_clock_slew_net_$mended
-        utl::info FLW 658 "buffer beside the $n pins of $net ([llength $pins] over the aim), driver $master"
+        sta::find_timing_cmd 1
+        set origin [eco_clock_origin]
+        set after 0.0
+        foreach sink $sinks {
+            set after [expr {max($after, [eco_pin_arrival $sink $origin])}]
+        }
+        if {$after > $insertion_bound} {
+            eco_undo_leaf_buffer $sinks
+            utl::warn FLW 659 [format "%d clock pins on %s over the slew aim, left: with a buffer their latest arrival is %.3f ns, over %.3f ns" \
+                [llength $pins] $net $after $insertion_bound]
+            continue
+        }
+        utl::info FLW 658 [format "buffer beside the %d pins of %s (%d over the aim), driver %s, latest arrival %.3f ns" \
+            $n $net [llength $pins] $master $after]
         incr mended
     }
     sta::find_timing_cmd 1
