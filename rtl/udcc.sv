@@ -208,11 +208,12 @@ module udcc #(
     // ------------------------------------------------------------------------
 
     logic            frame_start_r1;
+    logic            frame_ahead;
     logic            tap_valid;
     logic            tap_frame;
     logic            tap_tile_end;
     logic            tap_in_window;
-    logic [11:0]     tap_line;
+    logic [12:0]     tap_line;
     logic            tap_window_last_line;
     logic [4:0]      tap_tile_row;
     logic [4:0]      tap_tile_column;
@@ -258,6 +259,7 @@ module udcc #(
         .load_r1              (load_r1),
         .load_r7              (load_r7),
         .frame_start_r1       (frame_start_r1),
+        .frame_ahead          (frame_ahead),
         .position_known       (position_known),
         .tap_valid            (tap_valid),
         .tap_frame            (tap_frame),
@@ -369,6 +371,7 @@ module udcc #(
         .pix_reset            (pix_reset),
         .tap_valid            (tap_valid),
         .tap_frame            (tap_frame),
+        .frame_ahead          (frame_ahead),
         .tap_line             (tap_line),
         .tap_in_window        (tap_in_window),
         .tap_window_last_line (tap_window_last_line),

@@ -12,6 +12,8 @@ module udcc_bilinear #(
     parameter int COLOR = 0
 ) (
     input  logic                capture_clock,
+    input  logic                home_clock,
+    input  logic                home_select,
     input  logic                clock_r4,
 
     // new tile column from the macros, one word per bank
@@ -139,15 +141,23 @@ module udcc_bilinear #(
     assign column_gain   = vertical_gain_sum + vertical_gain_carry;
     assign column_offset = vertical_offset_sum + vertical_offset_carry;
 
-    // Corner registers: current and previous column, as vertical sums
+    // Corner registers: current and previous column, as vertical sums, and
+    // the home copy of tile (0, 0)
     logic [16:0] current_gain;
     logic [9:0]  current_offset;
     logic [16:0] previous_gain;
     logic [9:0]  previous_offset;
+    logic [16:0] home_gain;
+    logic [9:0]  home_offset;
+
+    always_ff @(posedge home_clock) begin
+        home_gain   <= column_gain[16:0];
+        home_offset <= column_offset[9:0];
+    end
 
     always_ff @(posedge capture_clock) begin
-        current_gain    <= column_gain[16:0];
-        current_offset  <= column_offset[9:0];
+        current_gain    <= home_select ? home_gain : column_gain[16:0];
+        current_offset  <= home_select ? home_offset : column_offset[9:0];
         previous_gain   <= current_gain;
         previous_offset <= current_offset;
     end

@@ -9,7 +9,8 @@ module udcc_frame_control (
     // stress tap at R7
     input  logic        tap_valid,
     input  logic        tap_frame,
-    input  logic [11:0] tap_line,
+    input  logic        frame_ahead,
+    input  logic [12:0] tap_line,
     input  logic        tap_in_window,
     input  logic        tap_window_last_line,
 
@@ -66,10 +67,10 @@ module udcc_frame_control (
             window_end_seen <= 1'b0;
             update_started  <= 1'b0;
         end else begin
-            if (tap_valid && tap_line == active_lines - 12'd1) begin
+            if (tap_valid && tap_line == {1'b0, active_lines} - 13'd1) begin
                 last_line_seen <= 1'b1;
             end
-            if (tap_valid && tap_in_window && tap_window_last_line && tap_line < active_lines) begin
+            if (tap_valid && tap_in_window && tap_window_last_line && tap_line < {1'b0, active_lines}) begin
                 window_end_seen <= 1'b1;
             end
             if (update_start) begin
@@ -91,8 +92,10 @@ module udcc_frame_control (
     // before it.
     assign tap_stress_frame = tap_frame ? next_stress : stress_frame;
 
-    // update start and busy maps
-    assign update_start = stress_frame && !update_started && !update_running
+    // Update start and busy maps. A frame start already taken at R1 keeps
+    // the update from starting, because the update would otherwise run into
+    // that frame before its first pair reaches the tap.
+    assign update_start = stress_frame && !update_started && !update_running && !frame_ahead
                           && last_line_seen && window_end_seen && accumulate_idle
                           && (idle_count == 6'(IDLE_CYCLES));
 

@@ -109,6 +109,7 @@ module udcc_gain_fetch (
     row_plan_t       prefetch_plan;
 
     logic [1:0]      request;
+    logic            request_home;
     logic [1:0]      read_sampled;
     logic [4:0]      request_column;
     logic [1:0][3:0] request_row;
@@ -132,9 +133,8 @@ module udcc_gain_fetch (
 
     // The fetch holds tile (0, 0) from the end of a window, and from a frame
     // start, until the next window pair. A write to that tile is read again
-    // while the fetch holds it. Otherwise it waits for the window's last
-    // line, which reads tile (0, 0) anyway, or for the next frame start,
-    // which matters only after a frame whose window never ended.
+    // in the next free cycle, into the corner registers while the fetch
+    // holds it and into the home copy alone otherwise.
     logic closing_prefetch;
 
     assign closing_prefetch = prefetch & window_last_line;
@@ -163,9 +163,11 @@ module udcc_gain_fetch (
     end
 
     // A bank is never read in two consecutive cycles. Under the stream rules
-    // only a refresh can be held back, and it stays pending.
+    // only a refresh can be held back, and it stays pending. A bank 0 read
+    // at column 0 of tile row 0, line 0 is a read of tile (0, 0).
     always_ff @(posedge clock) begin
         request           <= wanted & ~gain_read_enable;
+        request_home      <= (wanted_column == 5'd0) && (wanted_tile_row == 5'd0) && (wanted_tile_line == 2'd0);
         request_column    <= wanted_column;
         request_row       <= wanted_row;
         request_tile_row  <= wanted_tile_row;
@@ -202,38 +204,44 @@ module udcc_gain_fetch (
     // so it is registered first, and the refresh decision is made one cycle
     // later from registered copies of the fetch state of the write's cycle.
     // The read therefore still reaches the macro at the edge after the write.
+    // It goes into the corner registers only while the fetch holds tile
+    // (0, 0); inside a window it refreshes the home copy alone.
     logic write_hit;
+    logic refresh_free;
     logic refresh_slot;
     logic refresh_keep;
     logic refresh_pending;
     logic refresh_wanted;
     logic refresh_blocked;
+    logic refresh_read;
     logic refresh_pending_next;
 
     always_ff @(posedge clock) begin
         if (reset) begin
             write_hit       <= 1'b0;
+            refresh_free    <= 1'b0;
             refresh_slot    <= 1'b0;
             refresh_keep    <= 1'b0;
             refresh_pending <= 1'b0;
         end else begin
             write_hit       <= gain_write & (gain_write_tile == 10'd0);
+            refresh_free    <= ~window_pair;
             refresh_slot    <= (holding | frame_start_taken) & ~window_pair;
             refresh_keep    <= ~closing_prefetch;
             refresh_pending <= refresh_pending_next;
         end
     end
 
-    assign refresh_wanted       = refresh_slot & (write_hit | refresh_pending);
+    // A refresh never meets a window pair, whose read of the next column
+    // follows in the next cycle, so it waits for a free cycle. One that meets
+    // the frame's first window pair serves a write made after the frame start
+    // edge, which the frame may or may not see.
+    assign refresh_wanted       = refresh_free & (write_hit | refresh_pending);
     assign refresh_blocked      = read_sampled[0];
-    assign refresh_pending_next = refresh_keep & ~(refresh_slot & ~refresh_blocked)
-                                  & (write_hit | refresh_pending);
+    assign refresh_read         = refresh_wanted & ~refresh_blocked & ~window_pair;
+    assign refresh_pending_next = refresh_keep & ~refresh_read & (write_hit | refresh_pending);
 
-    // A refresh that meets the frame's first window pair is dropped, because
-    // that pair reads column 1 in the next cycle. Such a refresh serves a
-    // write made after the frame start edge, which the frame may or may not
-    // see.
-    assign gain_read_enable[0]     = request[0] | (refresh_wanted & ~refresh_blocked & ~window_pair);
+    assign gain_read_enable[0]     = request[0] | refresh_read;
     assign gain_read_enable[1]     = request[1];
     assign gain_read_address[8:0]  = {request_row[0], request_column};
     assign gain_read_address[17:9] = {request_row[1], request_column};
@@ -243,6 +251,10 @@ module udcc_gain_fetch (
     // ------------------------------------------------------------------------
 
     logic [1:0]      read_waiting;
+    logic            home_sampled;
+    logic            home_waiting;
+    logic            home_only_sampled;
+    logic            home_only_waiting;
     logic [4:0]      sampled_tile_row;
     logic [1:0]      sampled_tile_line;
     logic [1:0][5:0] read_vertical;
@@ -253,6 +265,10 @@ module udcc_gain_fetch (
     always_ff @(posedge clock) begin
         read_sampled      <= gain_read_enable;
         read_waiting      <= read_sampled;
+        home_sampled      <= gain_read_enable[0] & request_home;
+        home_waiting      <= home_sampled;
+        home_only_sampled <= refresh_read & ~refresh_slot;
+        home_only_waiting <= home_only_sampled;
         sampled_tile_row  <= request_tile_row;
         sampled_tile_line <= request_tile_line;
         read_vertical     <= vertical_select(sampled_tile_row, sampled_tile_line);
@@ -283,15 +299,44 @@ module udcc_gain_fetch (
     // sit on that path, and only the horizontal step is left for R5.
     logic [1:0]      read_valid;
     logic            capture_clock;
+    logic            home_clock;
 
     assign read_valid[0] = ~^gain_read_data[63:0];
     assign read_valid[1] = ~^gain_read_data[127:64];
 
+    // Home copy of tile (0, 0). Every frame start loads it into the corner
+    // registers at the edge before its pair enters R4, because a frame that
+    // breaks the stream rules can end without the window's last line, and
+    // the next frame's first window pair can be its frame-start pair. A read
+    // of the tile captured at that edge is newer and takes precedence.
+    logic frame_start_r2;
+    logic home_load;
+    logic home_select;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            frame_start_r2 <= 1'b0;
+            home_load      <= 1'b0;
+        end else begin
+            frame_start_r2 <= frame_start_taken;
+            home_load      <= frame_start_r2;
+        end
+    end
+
+    assign home_select = home_load & ~home_waiting;
+
     udcc_clock_gate u_capture_gate (
         .clock       (clock),
-        .enable      (|read_waiting),
+        .enable      (read_waiting[1] | (read_waiting[0] & ~home_only_waiting) | home_load),
         .test_enable (scan_enable),
         .gated_clock (capture_clock)
+    );
+
+    udcc_clock_gate u_home_gate (
+        .clock       (clock),
+        .enable      (home_waiting),
+        .test_enable (scan_enable),
+        .gated_clock (home_clock)
     );
 
     always_ff @(posedge clock) begin
@@ -337,6 +382,8 @@ module udcc_gain_fetch (
             .COLOR (color)
         ) u_bilinear (
             .capture_clock        (capture_clock),
+            .home_clock           (home_clock),
+            .home_select          (home_select),
             .clock_r4             (clock_r4),
             .read_word            (gain_read_data),
             .vertical_weight      (read_vertical),

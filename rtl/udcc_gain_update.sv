@@ -71,7 +71,7 @@ module udcc_gain_update #(
     // A pending write implies running, so the abort term of the write is the
     // frame start alone, which keeps the running flag off the write path.
     assign launch        = launching && (phase == 3'd0);
-    assign abort         = frame_start && (running || start);
+    assign abort         = frame_start && running;
     assign write_pending = (launched[WRITE_STEP] || write_retry) && !write_skip;
     assign write_request = write_pending && !frame_start;
 

@@ -42,6 +42,7 @@ module udcc_pixel_path #(
     output logic                    load_r1,
     output logic                    load_r7,
     output logic                    frame_start_r1,
+    output logic                    frame_ahead,
     output logic                    position_known,
 
     // stress tap, R7
@@ -51,7 +52,7 @@ module udcc_pixel_path #(
     output logic                    tap_line_start,
     output logic                    tap_in_window,
     output logic                    tap_corrected,
-    output logic [11:0]             tap_line,
+    output logic [12:0]             tap_line,
     output logic                    tap_window_last_line,
     output logic [4:0]              tap_tile_row,
     output logic [4:0]              tap_tile_column,
@@ -79,7 +80,7 @@ module udcc_pixel_path #(
     logic            frame_start_taken;
     logic            window_pair;
     logic            corrected;
-    logic [11:0]     line;
+    logic [12:0]     line;
     logic [4:0]      tile_row;
     logic [4:0]      tile_column;
     logic [1:0]      tile_line;
@@ -130,7 +131,7 @@ module udcc_pixel_path #(
     logic [9:2]            corrected_pipe;
     logic [6:2]            commit_pipe;
     logic [5:0][9:0]       code_pipe [9:2];
-    logic [11:0]           line_pipe [7:2];
+    logic [12:0]           line_pipe [7:2];
 
     always_ff @(posedge pix_clk) begin
         if (pix_reset) begin
@@ -355,6 +356,20 @@ module udcc_pixel_path #(
             tile_end_r7 <= valid_pipe[6] && occupied_pipe[6] && tile_pipe[6][10];
         end
     end
+
+    // A frame start between R1 and R7: the stress tap still sees the frame
+    // before it, so no sequencer at the tap may start on that frame's behalf
+    logic frame_in_ranks;
+
+    always_ff @(posedge pix_clk) begin
+        if (pix_reset) begin
+            frame_in_ranks <= 1'b0;
+        end else begin
+            frame_in_ranks <= frame_start_taken || |(valid_pipe[6:2] & frame_start_pipe[6:2]);
+        end
+    end
+
+    assign frame_ahead = frame_start_taken || frame_in_ranks;
 
     assign tap_valid            = valid_pipe[7];
     assign tap_frame            = frame_r7;

@@ -31,7 +31,7 @@ module udcc_stream_input (
     output logic             frame_start_taken,
     output logic             window_pair,
     output logic             corrected,
-    output logic [11:0]      line,
+    output logic [12:0]      line,
     output logic [4:0]       tile_row,
     output logic [4:0]       tile_column,
     output logic [1:0]       tile_line,
@@ -74,7 +74,7 @@ module udcc_stream_input (
     logic        line_start_taken;
     logic [10:0] next_column;
     logic [10:0] column;
-    logic [11:0] current_line;
+    logic [12:0] current_line;
     logic        known;
 
     assign frame_start_taken = valid_r1 & frame_start_r1;
@@ -84,9 +84,9 @@ module udcc_stream_input (
 
     always_comb begin
         if (frame_start_taken) begin
-            line = 12'd0;
+            line = 13'd0;
         end else if (line_start_taken) begin
-            line = current_line + 12'd1;
+            line = current_line + 13'd1;
         end else begin
             line = current_line;
         end
@@ -95,7 +95,7 @@ module udcc_stream_input (
     always_ff @(posedge clock) begin
         if (reset) begin
             next_column    <= 11'd0;
-            current_line   <= 12'd0;
+            current_line   <= 13'd0;
             position_known <= 1'b0;
         end else if (valid_r1) begin
             next_column  <= column + 11'd1;
@@ -170,13 +170,11 @@ module udcc_stream_input (
         end
     end
 
-    // Both counts wrap as the column and line counters do
     assign following_column = valid_r1 ? column + 11'd1 : next_column;
 
     assign active_column  = {1'b0, following_column} - {2'b00, window_x, 1'b0};
     assign loaded_column  = {1'b0, following_column} - {2'b00, window_x_pending, 1'b0};
-    assign following_line = (line == 12'd4095) ? 13'd0 - {1'b0, window_y}
-                                               : relative_line + 13'd1;
+    assign following_line = relative_line + 13'd1;
 
     always_ff @(posedge clock) begin
         if (reset) begin
