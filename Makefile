@@ -60,7 +60,7 @@ SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
 .PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again final gds signoff handoff handoff-views ci-flow early check-floorplan \
-        check-floorplan-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
+        check-floorplan-fails check-floorplan-global check-floorplan-global-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
 
@@ -258,14 +258,16 @@ $(FINAL_GDS): $(STAMP_DIR)/gds.hash | $(KIT_VIEWS)
 # Checks
 # ----------------------------------------------------------------------------
 
-# Stage under the floorplan check: the latest placed database
-CHECK_DEF ?= $(if $(wildcard $(PLACE_DB)),$(PLACE_DB:.odb=.def),$(GLOBAL_DB:.odb=.def))
-CHECK_ARGS ?=
+# Stage under the floorplan check: the latest placed database, judged as
+# the stage that its name gives
+CHECK_DEF   ?= $(if $(wildcard $(PLACE_DB)),$(PLACE_DB:.odb=.def),$(GLOBAL_DB:.odb=.def))
+CHECK_STAGE ?= $(if $(findstring 3_place_global,$(CHECK_DEF)),global,$(if $(findstring 4_place,$(CHECK_DEF)),placed,routed))
+CHECK_ARGS  ?=
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --ports rtl/udcc.sv \
+    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(BUILD_DIR)/kit/$(SRAM).lef
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/udcc/setup.tcl \
-	    --ports rtl/udcc.sv --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    --lef $(BUILD_DIR)/kit/$(SRAM).lef $(CHECK_ARGS)
+	$(FLOORPLAN_CHECK) --def $(CHECK_DEF) --stage $(CHECK_STAGE) --settings flow/udcc/setup.tcl $(CHECK_ARGS)
 
 # The check must fail on a floorplan with a pin on the wrong edge, and on
 # one with a south pin outside the south gap, and say so
@@ -284,11 +286,57 @@ check-floorplan-fails:
 	@grep -E '^south_pins_outside_gap 1 FAIL' $(BUILD_DIR)/wrong_south_gap.out
 	@echo "check_floorplan.py failed on a south pin outside the south gap, as it must"
 
+# The global placement that CI builds, held to what that stage fixes:
+# outline, macros, keep-outs, pins, the met5 rule and the settings
+check-floorplan-global: $(GLOBAL_DB) | $(KIT_VIEWS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(GLOBAL_DB:.odb=.def) \
+	    | tee $(BUILD_DIR)/reports/check_floorplan_global.txt
+
+# Copies of that global placement with one fault each, and copies of the
+# settings with one value off its target.  The check must fail on every
+# copy, with the line given below.  The copies are checked side by side
+# (about 2 s and 200 MB each), and the faulty DEFs are deleted once all
+# have failed as they must.
+FAULT_DIR := $(BUILD_DIR)/floorplan_faults
+
+check-floorplan-global-fails: $(GLOBAL_DB) | $(KIT_VIEWS)
+	@rm -rf $(FAULT_DIR)
+	$(PYTHON) tests/cases/global_placement_faults/generate.py --def $(GLOBAL_DB:.odb=.def) \
+	    --settings flow/udcc/setup.tcl --sram-lef $(BUILD_DIR)/kit/$(SRAM).lef --out $(FAULT_DIR)
+	@for copy in $(FAULT_DIR)/*.def $(FAULT_DIR)/*.tcl; do \
+	    if [ "$${copy##*.}" = def ]; then inputs="--def $$copy --settings flow/udcc/setup.tcl"; \
+	    else inputs="--def $(GLOBAL_DB:.odb=.def) --settings $$copy"; fi; \
+	    { $(FLOORPLAN_CHECK) --stage global $$inputs; echo "exit $$?"; } > $${copy%.*}.out 2>&1 & \
+	done; wait
+	@for out in $(FAULT_DIR)/*.out; do \
+	    grep -q '^exit 1$$' $$out || { cat $$out; echo "check_floorplan.py passed $$(basename $$out .out)"; exit 1; }; \
+	done
+	@grep -E '^core_aspect_ratio [0-9.]+ FAIL' $(FAULT_DIR)/core_aspect_wrong.out
+	@grep -E '^macros 9 FAIL' $(FAULT_DIR)/macro_missing.out
+	@grep -E '^macro_orientation_wrong 5 FAIL' $(FAULT_DIR)/north_row_flipped.out
+	@grep -E '^macro_edge_channel_um 20\.00 FAIL' $(FAULT_DIR)/macro_in_edge_channel.out
+	@grep -E '^macro_gap_um 30\.00 FAIL' $(FAULT_DIR)/macro_in_channel.out
+	@grep -E '^south_gap_um -[0-9.]+ FAIL' $(FAULT_DIR)/south_gap_swapped.out
+	@grep -E '^pins_west 62 FAIL' $(FAULT_DIR)/pin_on_east_edge.out
+	@grep -E '^pins_east 64 FAIL' $(FAULT_DIR)/pin_on_east_edge.out
+	@grep -E '^pins_west_in_order no FAIL' $(FAULT_DIR)/pin_order_broken.out
+	@grep -E '^pins_west_layer met3,met4 FAIL' $(FAULT_DIR)/pin_layer_wrong.out
+	@grep -E '^pin_layers met2,met3,met5 FAIL' $(FAULT_DIR)/pin_on_met5.out
+	@grep -E '^south_pins_outside_gap 1 FAIL' $(FAULT_DIR)/south_pin_outside_gap.out
+	@grep -E '^met5_nets VGND,VPWR,pix_clk FAIL' $(FAULT_DIR)/signal_strap_on_met5.out
+	@grep -E '^settings_utilization_target_pct 50\.0 FAIL' $(FAULT_DIR)/utilization_target_high.out
+	@grep -E '^settings_edge_channel_um 30\.0 FAIL' $(FAULT_DIR)/edge_channel_narrow.out
+	@grep -E '^settings_macro_gap_um 50\.0 FAIL' $(FAULT_DIR)/macro_gap_narrow.out
+	@grep -E '^settings_signal_layers met1-met5 FAIL' $(FAULT_DIR)/signal_layers_met5.out
+	@grep -E '^settings_clock_layers met3-met5 FAIL' $(FAULT_DIR)/clock_layers_met5.out
+	@rm -f $(FAULT_DIR)/*.def
+	@echo "check_floorplan.py failed on every faulty copy of the global placement, as it must"
+
 # Synthesis through global placement, with the checks that CI holds it to
-# inside the flow: check_setup, SDC objects that match nothing, macro
-# legality and supply pins.  The floorplan check judges utilization on the
-# repaired placement, so here only its own failing case is run.
-ci-flow: $(GLOBAL_DB) check-floorplan-fails
+# inside the flow (check_setup, SDC objects that match nothing, macro
+# legality and supply pins) and the floorplan check on that placement and
+# on its faulty copies
+ci-flow: $(GLOBAL_DB) check-floorplan-fails check-floorplan-global check-floorplan-global-fails
 
 early: $(PLACE_DB)
 	signoff run signoff/udcc.toml --early $(PLACE_DB)

@@ -99,11 +99,15 @@ R10   medium    Rank depth at ss left no room. The        The subtraction sits o
                 the corner registers.
 R11   medium    The size rule selects KNOTS = 33, not     Clocking, outline and ECO are planned at      Cell count of the first synthesis,
                 the planned 17. The block then has about  KNOTS = 33, with a utilization band of 44.5%  recorded in the plan, section 12.
-                13,000 registers instead of 9,000 and     to 45.5% and the frozen design near 44.8%     The floorplan check in CI on the
-                about 0.6 mm2 of cells, and the ECO must  (plan, sections 4.1, 10 and 12).              global placement.
-                replace about 3,400 mux4 cells, which
-                grow by 13,000 to 38,000 um2 inside a
-                fixed outline.
+                13,000 registers instead of 9,000 and     to 45.5% and the frozen design near 44.8%     The floorplan check in make
+                about 0.6 mm2 of cells, and the ECO must  (plan, sections 4.1, 10 and 12).              signoff on the final layouts of
+                replace about 3,400 mux4 cells, which                                                   the block and of the ECO (H1k:
+                grow by 13,000 to 38,000 um2 inside a                                                   44.79%). In CI, the same check on
+                fixed outline.                                                                          the global placement holds the
+                                                                                                        outline and the utilization
+                                                                                                        setting, and prints utilization as
+                                                                                                        not judged, since repair buffers
+                                                                                                        come later.
 ====  ========  ========================================  ============================================  ==================================
 
 The first review also checked the following and found no fault: the latency

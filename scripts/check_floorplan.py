@@ -4,8 +4,9 @@
 # ============================================================================
 """Hold a placed DEF and the flow settings to the floorplan and scan targets.
 
-Each figure is printed as 'key value verdict'.  The exit status is 1 when
-any figure misses its target or cannot be read.
+Each figure is printed as 'key value verdict'.  A figure that the stage
+cannot show is printed as NOT_JUDGED with its reason.  The exit status is 1
+when any figure misses its target or cannot be read.
 """
 
 import argparse
@@ -29,6 +30,11 @@ OTHER_EDGE = "south"
 # Macro orientation by row, as DEF names them (R0 is N, MX is FS)
 ROW_ORIENTATION = {"south": "N", "north": "FS"}
 
+# Pin layer setting by edge
+PIN_LAYER_SETTING = {"west": "pin_layer_side", "east": "pin_layer_side", "south": "pin_layer_south"}
+
+STAGES = ("global", "placed", "routed")
+
 
 class Report:
     def __init__(self):
@@ -39,6 +45,9 @@ class Report:
         if passed is False:
             self.failed = True
         print(f"{key} {value} {verdict}")
+
+    def not_judged(self, key, value, reason):
+        print(f"{key} {value} NOT_JUDGED ({reason})")
 
     def unreadable(self, key, reason):
         self.failed = True
@@ -72,26 +81,35 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+COMPONENT_PLACED = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                              re.S)
+
+
+def read_def(path, with_nets=True):
     text = open(path).read()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(value) / units for value in
            re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
 
     rows = []
+    header = text[:text.find("\nCOMPONENTS ")]
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
-                             text, re.M):
+                             header, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units, int(count_y)))
 
+    # Sections are found by plain search, since a regular expression over a
+    # placed DEF of 60 MB takes seconds per section
     def section(name):
-        found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
-        return found.group(1) if found else ""
+        start = text.find(f"\n{name} ")
+        end = text.find(f"\nEND {name}", start)
+        if start < 0 or end < 0:
+            return ""
+        return text[text.index(";", start) + 1:end]
 
     components = {}
     for statement in section("COMPONENTS").split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                          statement, re.S)
+        match = COMPONENT_PLACED.search(statement)
         if match:
             name, master, x, y, orient = match.groups()
             components[unescape(name)] = (master, int(x) / units, int(y) / units, orient)
@@ -117,7 +135,7 @@ def read_def(path):
 
     nets = {}
     routed_layers = {}
-    for statement in section("NETS").split(";"):
+    for statement in section("NETS").split(";") if with_nets else []:
         match = re.search(r"-\s+(\S+)", statement)
         if not match:
             continue
@@ -194,7 +212,7 @@ def macro_boxes(layout, masters):
     return boxes
 
 
-def check_outline(report, layout, masters, settings):
+def check_outline(report, layout, masters, settings, stage):
     core = core_box(layout)
     width, height = core[2] - core[0], core[3] - core[1]
     ratio = width / height
@@ -218,7 +236,11 @@ def check_outline(report, layout, masters, settings):
     utilization = 100.0 * (macro_area + cell_area) / (width * height)
     report.figure("macro_area_um2", f"{macro_area:.0f}", None)
     report.figure("cell_area_um2", f"{cell_area:.0f}", None)
-    report.figure("utilization_pct", f"{utilization:.2f}", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1])
+    if stage == "global":
+        report.not_judged("utilization_pct", f"{utilization:.2f}",
+                          "the band is for the repaired placement, and global placement has no repair buffers yet")
+    else:
+        report.figure("utilization_pct", f"{utilization:.2f}", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1])
 
     target = 100.0 * float(settings["utilization_target"])
     report.figure("settings_utilization_target_pct", f"{target:.1f}",
@@ -253,7 +275,7 @@ def check_macros(report, layout, masters, settings):
     report.figure("settings_macro_gap_um", settings["macro_gap"], float(settings["macro_gap"]) >= MACRO_GAP_UM)
 
 
-def check_pins(report, layout, ports):
+def check_pins(report, layout, ports, settings):
     die = layout["die"]
     edges = {"west": [], "east": [], "south": [], "north": []}
     for name, pin in layout["pins"].items():
@@ -281,6 +303,12 @@ def check_pins(report, layout, ports):
             print(f"  {name} expected on the {expected_edge(name)} edge")
         if wanted and not misplaced:
             report.figure(f"pins_{edge}_in_order", "yes" if placed == wanted else "no", placed == wanted)
+        if placed and edge in PIN_LAYER_SETTING:
+            wanted_layer = settings[PIN_LAYER_SETTING[edge]]
+            found = sorted({str(layout["pins"][name]["layer"]) for name in placed})
+            report.figure(f"pins_{edge}_layer", ",".join(found), found == [wanted_layer])
+            for name in [name for name in placed if layout["pins"][name]["layer"] != wanted_layer][:10]:
+                print(f"  {name} on {layout['pins'][name]['layer']}, expected {wanted_layer}")
 
     layers = sorted({pin["layer"] for pin in layout["pins"].values()
                      if pin["net"] not in SUPPLY_NETS and pin["layer"] is not None})
@@ -313,7 +341,7 @@ def check_south_gap(report, layout, masters):
         print(f"  {name} at x {layout['pins'][name]['x']:.2f}")
 
 
-def check_layers(report, layout, settings):
+def check_layers(report, layout, settings, stage):
     def span(value):
         low, high = value.split("-")
         return SIGNAL_LAYERS.index(low), SIGNAL_LAYERS.index(high) if high in SIGNAL_LAYERS else 99
@@ -327,8 +355,11 @@ def check_layers(report, layout, settings):
             inside = False
         report.figure(f"settings_{key}", value, inside)
 
-    on_supply_layer = [name for name, layers in layout["routed_layers"].items() if SUPPLY_ONLY_LAYER in layers]
-    report.figure(f"signal_nets_on_{SUPPLY_ONLY_LAYER}", len(on_supply_layer), not on_supply_layer)
+    if stage == "routed":
+        on_supply_layer = [name for name, layers in layout["routed_layers"].items() if SUPPLY_ONLY_LAYER in layers]
+        report.figure(f"signal_nets_on_{SUPPLY_ONLY_LAYER}", len(on_supply_layer), not on_supply_layer)
+    else:
+        report.not_judged(f"signal_nets_on_{SUPPLY_ONLY_LAYER}", "unrouted", "signal nets have no wires before routing")
     special = sorted(name for name, layers in layout["special_layers"].items() if SUPPLY_ONLY_LAYER in layers)
     report.figure(f"{SUPPLY_ONLY_LAYER}_nets", ",".join(special) or "none", bool(special) and set(special) <= SUPPLY_NETS)
 
@@ -338,7 +369,11 @@ def check_layers(report, layout, settings):
 BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
 
 
-def check_scan(report, layout, judge):
+def check_scan(report, layout, judge, stage):
+    if stage == "global" and not judge:
+        report.not_judged("scan_chains", "not_stitched", "chains are stitched in the clock-tree stage")
+        return
+
     components = layout["components"]
     drivers = {}
     loads = {}
@@ -356,7 +391,7 @@ def check_scan(report, layout, judge):
         if judge:
             report.figure("scan_chains", "not_stitched", False)
         else:
-            print("scan_chains not_stitched NOT_JUDGED")
+            report.not_judged("scan_chains", "not_stitched", "chains are stitched in the clock-tree stage")
         return
 
     # Follow each scan input to the next scan data pin or lockup latch,
@@ -430,24 +465,27 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--ports", required=True, help="RTL file with the top port list")
     parser.add_argument("--judge-scan", action="store_true", help="fail when the chains are not stitched")
+    parser.add_argument("--stage", choices=STAGES, default="routed",
+                        help="flow stage of the DEF: global placement, repaired placement or routed block")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         masters = read_lef(arguments.lef)
-        layout = read_def(arguments.def_path)
+        layout = read_def(arguments.def_path, with_nets=arguments.judge_scan or arguments.stage != "global")
         settings = read_settings(arguments.settings)
         ports = read_port_order(arguments.ports)
     except (OSError, ValueError, AttributeError, IndexError) as error:
         report.unreadable("inputs", error)
         return 1
 
-    for key, check in (("outline", lambda: check_outline(report, layout, masters, settings)),
+    stage = arguments.stage
+    for key, check in (("outline", lambda: check_outline(report, layout, masters, settings, stage)),
                        ("macros", lambda: check_macros(report, layout, masters, settings)),
-                       ("pins", lambda: check_pins(report, layout, ports)),
+                       ("pins", lambda: check_pins(report, layout, ports, settings)),
                        ("south_gap", lambda: check_south_gap(report, layout, masters)),
-                       ("layers", lambda: check_layers(report, layout, settings)),
-                       ("scan", lambda: check_scan(report, layout, arguments.judge_scan))):
+                       ("layers", lambda: check_layers(report, layout, settings, stage)),
+                       ("scan", lambda: check_scan(report, layout, arguments.judge_scan, stage))):
         try:
             check()
         except (KeyError, ValueError, ZeroDivisionError, IndexError) as error:
