@@ -362,10 +362,9 @@ with a 16-bit word address and 32-bit data. The host raises ``reg_req``
 with ``reg_write``, ``reg_address`` and, for a write, ``reg_write_data``, and
 holds them until it samples ``reg_ack`` = 1. ``reg_ack`` is 1 for one
 ``reg_clk`` cycle, and ``reg_read_data`` and ``reg_error`` are valid in that
-cycle. The bridge answers for ``ID`` and ``BRIDGE_STATUS`` within 2 cycles.
-Other transfers cross to ``pix_clk`` by a four-phase handshake and take about
-6 ``reg_clk`` cycles, plus up to 80 ``pix_clk`` cycles where a map read waits
-for its port. A refused transfer is answered with ``reg_error`` = 1. The
+cycle. Transfers other than those to ``ID`` and ``BRIDGE_STATUS`` cross to
+``pix_clk`` by a four-phase handshake. Their latency is given in section 5.1
+of the interface specification. A refused transfer is answered with ``reg_error`` = 1. The
 address map has the regions below.
 
 =======  ==========================================================
@@ -525,6 +524,3 @@ lists these items as open:
   end to end.
 - The timing margins are thin: setup at the slow corner, hold at the fast
   corner, and ``pix_clk`` skew against its limit (section 4.1).
-- The interface specification does not say whether the gain fetch of tile
-  (0, 0) during a pixel reset may set ``STATUS.FETCH_PARITY``. The testbench
-  accepts both.

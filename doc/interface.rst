@@ -75,7 +75,8 @@ all register ports on the rising edge of ``reg_clk``. ``scan_enable`` and
 
 A pair is taken at every rising edge of ``pix_clk`` at which ``in_valid`` is 1.
 ``in_line_start`` and ``in_frame_start`` are read only together with
-``in_valid`` = 1. A frame start is also a line start. The block never stalls.
+``in_valid`` = 1. The source asserts ``in_line_start`` with every ``in_frame_start``.
+The block never stalls.
 
 All 63 input bits of a cycle appear on the outputs exactly ten cycles later: a
 pair sampled at edge n is driven after edge n + 9 and is taken by a receiver
@@ -122,10 +123,11 @@ S2  At least 4 cycles pass between the last window pair of a line and the
 S3  The window ends within the frame: every frame has at least
     ``WINDOW_Y`` + 128 lines.
 S4  The gain update needs the vertical blanking described in section 10.4.
+S5  A line has at most 2,048 pairs and a frame at most 8,192 lines.
 ==  ==========================================================================
 
 At the panel timing of 1100 x 2424 pixels (550 cycles a line, 540 of them
-valid), rule S2 leaves 476 cycles of margin.
+valid), rule S2 leaves 483 cycles of margin.
 
 4. Clocks and resets
 ====================
@@ -159,22 +161,25 @@ the pair sampled at r + 2 is the first one taken. Pairs taken before e + 2 are
 lost from the pipeline. ``out_valid``, ``out_line_start`` and
 ``out_frame_start`` are 0 from edge e + 2 until the first pair taken after
 reset leaves the pipeline at edge r + 11. The output color codes are undefined
-while ``out_valid`` is 0 after a reset.
+from edge e + 2 until the pair sampled at r + 2 leaves the pipeline; every
+later cycle passes as in section 3.1.
 
 The minimum assertion of either reset pin is 200 ns. That covers four
 ``reg_clk`` periods, which the other domain needs to see the reset through its
 status synchronizer, and more than the two synchronizer stages and the ten
 pipeline ranks of ``pix_clk``.
 
-With ``test_mode`` = 1 the synchronizers are bypassed and each pin resets its
-domain directly.
+With ``test_mode`` = 1 the synchronizers are bypassed, and the logic of a domain
+is in reset at every edge of its clock at which its pin is low.
 
 4.3 What a reset clears
 -----------------------
 
 A pixel reset clears the pipeline, the position, the commit-pending bit, the
 control and status registers to the reset values of section 6, the stress and
-update sequencers and the map-access state. It leaves the SRAM contents, the
+update sequencers and the map-access state: ``MAP_SELECT`` and ``MAP_TILE``
+return to 0 and ``MAP_DATA`` to the low half, while both staging registers
+keep their contents. It leaves the SRAM contents, the
 curve knots (pending and active copies) and the register domain untouched. A
 register reset clears only the bridge and its status register.
 
@@ -204,11 +209,15 @@ transfer has completed on both sides, so a request that the host keeps high is
 taken when the bridge is idle again.
 
 A transfer to the bridge's own registers (``ID``, ``BRIDGE_STATUS``) is
-answered in the register domain within 2 cycles. Every other transfer crosses
-to the pixel domain by a four-phase handshake on two synchronized levels, with
-its fields in holding registers. A pixel-domain transfer takes about 6
-``reg_clk`` cycles, plus up to 80 ``pix_clk`` cycles where a map read waits
-for its port (section 8.4).
+answered in the register domain. Every other transfer crosses to the pixel
+domain by a four-phase handshake on two synchronized levels, with its fields
+in holding registers. Counted from the edge at which the bridge takes the
+request to the edge at which the host samples ``reg_ack``, ``ID`` and
+``BRIDGE_STATUS`` take at most 2 cycles and a pixel-domain transfer at most 6
+cycles, plus up to 80 ``pix_clk`` cycles where a map read waits for its port
+(section 8.4). After a pixel-domain transfer the bridge takes its next request
+at most 4 cycles after the acknowledge. These figures hold at the clock rates
+of section 4.1.
 
 5.2 Errors
 ----------
@@ -311,7 +320,11 @@ Bit    Name                Access  Meaning
 3      MAPS_BUSY           R       map writes are refused (section 8.3)
 4      UPDATE_RUNNING      R       the gain update is in progress
 8      UPDATE_CUT          R/W1C   an update was stopped by a frame start before its end
-9      FETCH_PARITY        R/W1C   the gain fetch has read a word with failed parity
+9      FETCH_PARITY        R/W1C   the gain fetch has read a word with failed parity,
+                                   whether or not a pixel uses it (also tile (0, 0)
+                                   read after a window, after a write and during a
+                                   pixel reset, so the bit can be set just after the
+                                   reset)
 =====  ==================  ======  ====================================================
 
 7. Arithmetic
@@ -545,8 +558,9 @@ stays at 0 while it is 0. A frame whose start finds the counter at 0 with
 ``STRESS_ENABLE`` = 1 is a stress frame, and the counter wraps at
 ``STRESS_INTERVAL``. So the first frame after stress is enabled is a stress
 frame, and so is every ``STRESS_INTERVAL``-th frame after it. The counter is 0
-after a pixel reset. ``STATUS.STRESS_FRAME`` holds until the next frame start
-reaches R7.
+after a pixel reset. At a frame start the counter returns to 0 where the next
+count would be ``STRESS_INTERVAL`` or more, so a lowered interval takes effect
+at once. ``STATUS.STRESS_FRAME`` holds until the next frame start reaches R7.
 
 10.2 Accumulation
 -----------------
@@ -600,22 +614,28 @@ must therefore be shorter than 32 cycles. If the window's last line is at or
 after line ``ACTIVE_LINES``, the update does not start in that frame, and the
 maps stay busy until the next frame start reaches R7.
 
-When a frame start is taken while the update runs, the update abandons the
-tile in progress without writing it, sets ``STATUS.UPDATE_CUT`` and stops.
-Tiles already written keep their new gains and the others their old ones. A
-pixel reset stops it the same way, without setting the bit.
+A frame start taken before the update has started, also while its first pair
+has not yet reached the stress tap, keeps the update from starting in that
+blanking. When a frame start is taken while the update runs, the update
+abandons the tile in progress without writing it, sets ``STATUS.UPDATE_CUT``
+and stops. Tiles already written keep their new gains and the others their
+old ones. A pixel reset stops it the same way, without setting the bit.
 
 10.5 Gain fetch around updates
 ------------------------------
 
 The gain fetch reads the first tile column of each window line ahead of the
-line, after the previous line's last window pair (rule S2), and reads tile
-(0, 0) for the first window line of the next frame once a frame's window has
-passed. From then until the next window pair it holds tile (0, 0), reads it
-again in the cycle after every write to that tile, and reads it every second
-cycle while the pixel logic is in reset, so that a window at (0, 0) is served
-from the first pair after the reset. A pixel therefore always uses the map as
-it stood when its tile column was read. Where a map write and the reading of a
+line, after the previous line's last window pair (rule S2). It keeps a home
+copy of tile (0, 0) beside the corner registers and loads it into them at
+every frame start, so that the first window pair of every frame uses tile
+(0, 0), also after a frame that broke rule S1 or S3. The home copy is read
+again after every write to the tile, in the next cycle in which no window pair
+reads the map, and every second cycle while the pixel logic is in reset, so
+that a window at (0, 0) is served from the first pair after the reset. The
+window's last line also reads tile (0, 0), and from then, and from each frame
+start, until the next window pair, the reads of the tile go into the corner
+registers as well. A pixel therefore always uses the map as it stood when its
+tile column or the home copy was read. Where a map write and the reading of a
 tile column fall within the same frame, the order is free.
 
 Tile (0, 0) is written by a register write of a gain word (section 8.2) and by
@@ -628,8 +648,8 @@ tile while map writes from the host are refused (section 8.3), so its write
 and a register write of the tile are thousands of cycles apart, or fall on
 either side of the frame start that stops the update. A write that would
 meet a fetch read of the same word waits one cycle (section 8.4), so no write
-shares its cycle with a read of tile (0, 0), and the read after each write
-follows it at the next edge. Of two writes before one frame start, the later
+shares its cycle with a read of tile (0, 0), and outside window lines the read
+after each write follows it at the next edge. Of two writes before one frame start, the later
 one therefore decides the word that the frame uses, by the rule below.
 
 The word that a frame uses depends on the edge at which port 0 takes the
@@ -647,7 +667,8 @@ after f                    order free, as for any write within a frame
 =========================  ========================================================
 
 The read after a write at edge f would fall in the cycle of the frame's first
-window pair, which reads tile column 1, so it is dropped. With the window
+window pair, which reads tile column 1, so it waits and refreshes only the
+home copy. With the window
 elsewhere the frame-start pair is not a window pair, and a write up to edge f
 is used by the whole frame.
 
@@ -674,10 +695,14 @@ start with the window at (0, 0)       edge f - 1; a write taken at edge f reache
                                       1 on, and the first three pairs of line 0 keep the
                                       word before it (section 10.5)
 stress read-modify-write and a        the read waits for a free pair of cycles and returns
-register read of the stress map       the word before or after the frame's updates of that
-                                      tile (order free)
+register read of the stress map       the word before or after each of the frame's updates
+                                      of that tile (order free)
 any map write during MAPS_BUSY        refused with reg_error
 gain update and register read         the read waits for a free pair of port 0 cycles
+gain update start and a frame start   a frame start taken before the update starts, also
+                                      one whose pair is still between R1 and R7, keeps it
+                                      from starting in that blanking; one taken while it
+                                      runs stops it (section 10.4)
 COMMIT and a frame start              loads at f if pending before edge f, else at the
                                       next frame start (section 9)
 write to a pending register while     refused with reg_error

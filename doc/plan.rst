@@ -781,8 +781,9 @@ to 45.69%, over the band. Sized for G1r's cell area, the core holds H1 at
 of its routed layout H1r. The core's width is rounded up to at least twice its height (section
 4.1).
 
-Two changes followed the freeze, each with its reason, and neither changes
-the logic of the frozen RTL:
+Five changes followed the freeze, each with its reason. The first two do not
+change the logic of the frozen RTL. The last three mend faults that directed
+testbench cases show, and they call for a new run from synthesis:
 
 ============  ============================================================
 Commit        Change and reason
@@ -794,4 +795,17 @@ d023fa8       Synthesis maps register arrays per word. The sign-off rtl
               runs from random state, and the assertions fired before
               reset. The mark feeds only the assertions, and synthesis
               gives a netlist identical to F3's.
+d55a48d       The gain update waits while a frame start is between R1 and
+              R7. It could start in the blanking after the next frame
+              start had been taken, run into that frame, access a stress
+              port in two consecutive cycles and take that frame's
+              settings.
+d55a48d       The gain fetch keeps a home copy of tile (0, 0) and loads
+              it at every frame start. After a frame that broke rule S1
+              or S3 the next frame's first window pairs used a stale tile
+              column, and a window at (0, 0) leaves no cycle to read the
+              tile between the frame start and its first pair.
+d55a48d       The line count has 13 bits and the relative line no longer
+              wraps at line 4,095. Window lines from 4,096 on, which
+              WINDOW_Y from 3,969 up reaches, were passed uncorrected.
 ============  ============================================================

@@ -56,7 +56,7 @@ Open:
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The twelve bench runs took 52 s together in H1k's sign-off run. After the passthrough run was cut short and the waits between frame counts shortened, a bench run took 37.6 s, but on a loaded machine the same binary's stress run varied from 7.4 to 13.6 s, so the gain is not shown; the simulated cycles fell only from 1,049,356 to 1,048,540, since the new tile (0, 0) check adds about 11,200.
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair routes the five non-default-rule nets anew; on H1k the own clock check finds every clock net whole and sign-off's LVS passes.
-- Weaknesses found by reasoning: the registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. The interface specification does not say whether the fetch of tile (0, 0) during reset may set FETCH_PARITY; the bench accepts both. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
+- Weaknesses found by reasoning: the registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
 
 ## Building and testing
 
