@@ -378,6 +378,7 @@ module udcc_tb;
         int          mode;
         int          tag;
         int          not_before;
+        int          broken_rules;
     } cycle_t;
 
     typedef struct {
@@ -431,9 +432,11 @@ module udcc_tb;
     int  cross_check_differences = 0;
     bit  cross_check = 0;
 
+    // broken_rules marks a frame start whose frame breaks stream rules on
+    // purpose: bit r stands for rule Sr
     task automatic push_cycle(bit valid, bit line_start, bit frame_start, logic [59:0] codes,
                               int mode = MODE_MODEL, logic [59:0] given = '0, int tag = 0,
-                              int not_before = 0);
+                              int not_before = 0, int broken_rules = 0);
         cycle_t entry;
         entry.valid       = valid;
         entry.line_start  = line_start;
@@ -443,6 +446,7 @@ module udcc_tb;
         entry.mode        = mode;
         entry.tag         = tag;
         entry.not_before  = not_before;
+        entry.broken_rules = broken_rules;
         stream_queue.push_back(entry);
     endtask
 
@@ -461,11 +465,12 @@ module udcc_tb;
 
     // frame of random codes with fixed geometry
     task automatic push_frame(int line_pairs, int lines, int hblank, int mode = MODE_MODEL, int tag = 0,
-                              int not_before = 0);
+                              int not_before = 0, int broken_rules = 0);
         for (int line = 0; line < lines; line++) begin
             for (int column = 0; column < line_pairs; column++)
                 push_cycle(1'b1, column == 0, column == 0 && line == 0, random_codes(), mode, '0,
-                           (column == 0 && line == 0) ? tag : 0, (column == 0 && line == 0) ? not_before : 0);
+                           (column == 0 && line == 0) ? tag : 0, (column == 0 && line == 0) ? not_before : 0,
+                           (column == 0 && line == 0) ? broken_rules : 0);
             push_idle(hblank);
         end
     endtask
@@ -534,6 +539,7 @@ module udcc_tb;
         entry.mode  = MODE_MODEL;
         entry.tag   = 0;
         entry.not_before = 0;
+        entry.broken_rules = 0;
         entry.given = '0;
         entry.valid = rng.below(4) != 0;
         entry.line_start  = idle_markers ? rng.below(8) == 0 : 1'b0;
@@ -559,7 +565,8 @@ module udcc_tb;
     // Stream rules S1 to S3, kept by every frame that the bench drives. A
     // frame that a pixel reset cuts while its pairs still arrive (the last
     // one at most 16 cycles before) is exempt, since the reset restarts the
-    // position.
+    // position. A frame whose start carries broken_rules may break exactly
+    // those rules, and must break each of them.
     // ------------------------------------------------------------------------
 
     bit  rule_frame_open = 0;
@@ -571,16 +578,29 @@ module udcc_tb;
     int  rule_window_edge = -100;
     int  rule_last_edge = 0;
     int  rule_frames = 0;
+    int  rule_marked = 0;
+    int  rule_seen = 0;
+    bit  rule_dry = 0;
+    int  rule_dry_count = 0;
+
+    task automatic rule_break(int rule, string text);
+        if (rule_marked[rule])
+            rule_seen[rule] = 1'b1;
+        else if (rule_dry)
+            rule_dry_count++;
+        else
+            fail(text);
+    endtask
 
     task automatic rule_line_end();
         if (rule_lines == 1)
             rule_line_pairs = rule_pairs;
         else if (rule_pairs != rule_line_pairs)
-            fail($sformatf("stimulus breaks rule S1: line %0d has %0d pairs, line 0 has %0d", rule_lines - 1,
-                           rule_pairs, rule_line_pairs));
+            rule_break(1, $sformatf("stimulus breaks rule S1: line %0d has %0d pairs, line 0 has %0d", rule_lines - 1,
+                                    rule_pairs, rule_line_pairs));
         if (rule_pairs < (rule_window_x + 128) / 2)
-            fail($sformatf("stimulus breaks rule S1: line of %0d pairs with the window at x = %0d", rule_pairs,
-                           rule_window_x));
+            rule_break(1, $sformatf("stimulus breaks rule S1: line of %0d pairs with the window at x = %0d", rule_pairs,
+                                    rule_window_x));
     endtask
 
     task automatic rule_frame_end();
@@ -588,15 +608,21 @@ module udcc_tb;
             return;
         rule_line_end();
         if (rule_lines < rule_window_y + 128)
-            fail($sformatf("stimulus breaks rule S3: frame of %0d lines with the window at y = %0d", rule_lines,
-                           rule_window_y));
+            rule_break(3, $sformatf("stimulus breaks rule S3: frame of %0d lines with the window at y = %0d", rule_lines,
+                                    rule_window_y));
+        for (int rule = 1; rule <= 3; rule++)
+            if (rule_marked[rule] && !rule_seen[rule])
+                fail($sformatf("frame marked as breaking rule S%0d keeps it", rule));
         rule_frame_open = 1'b0;
         rule_frames++;
     endtask
 
-    task automatic rule_pair(bit frame_start, bit line_start, int column, int line, int edge_index);
+    task automatic rule_pair(bit frame_start, bit line_start, int column, int line, int edge_index,
+                             int broken_rules = 0);
         if (frame_start) begin
             rule_frame_end();
+            rule_marked     = broken_rules;
+            rule_seen       = 0;
             rule_frame_open = 1'b1;
             rule_window_x   = active_window_x;
             rule_window_y   = active_window_y;
@@ -614,8 +640,8 @@ module udcc_tb;
         rule_last_edge = edge_index;
         if (line >= rule_window_y && line <= rule_window_y + 127) begin
             if (2 * column == rule_window_x && edge_index - rule_window_edge < 4)
-                fail($sformatf("stimulus breaks rule S2: window line %0d starts %0d cycles after the last", line,
-                               edge_index - rule_window_edge));
+                rule_break(2, $sformatf("stimulus breaks rule S2: window line %0d starts %0d cycles after the last",
+                                        line, edge_index - rule_window_edge));
             if (2 * column == rule_window_x + 126)
                 rule_window_edge = edge_index;
         end
@@ -641,6 +667,7 @@ module udcc_tb;
             entry.codes       = random_codes();
             entry.mode        = MODE_MODEL;
             entry.tag         = 0;
+            entry.broken_rules = 0;
         end
 
         in_valid       <= entry.valid;
@@ -683,7 +710,8 @@ module udcc_tb;
         end else begin
             position_column++;
         end
-        rule_pair(entry.frame_start, entry.line_start, position_column, position_line, edge_index);
+        rule_pair(entry.frame_start, entry.line_start, position_column, position_line, edge_index,
+                  entry.broken_rules);
 
         corrected = position_known && active_enable && in_window(position_column, position_line);
         pair.edge_index  = edge_index;
@@ -3500,6 +3528,415 @@ module udcc_tb;
     endtask
 
     // ========================================================================
+    // Test: correction, window at its largest origins
+    // ========================================================================
+
+    task automatic test_window_limits();
+        int checked_before;
+        int unchecked_before;
+
+        // Lines of 2,048 pairs with the window at its last column origin,
+        // where it ends at pair 1,085. Two window lines show the whole line,
+        // then a reset cuts the frame.
+        write_register(WINDOW_X, 32'h7FC);
+        write_register(WINDOW_Y, 32'd0);
+        write_register(CONTROL, 32'd1);
+        commit();
+        context_text     = "window at x = 2044 in lines of 2048 pairs";
+        checked_before   = pairs_model_checked;
+        unchecked_before = pairs_unchecked;
+        push_frame(2048, 3, 0, MODE_MODEL, 500);
+        while (!tag_edge.exists(500))
+            @(negedge pix_clk);
+        until_pix_edge(tag_edge[500] + 2 * 2048 + 12);
+        cut_frame();
+        if (pairs_model_checked - checked_before < 2 * 64 || pairs_unchecked != unchecked_before)
+            fail($sformatf("%0d window pairs checked and %0d unchecked, 128 checked expected",
+                           pairs_model_checked - checked_before, pairs_unchecked - unchecked_before));
+
+        // Window at the last line origin, in a frame just long enough for
+        // it. Lines ahead of the window go without blanking, which keeps the
+        // frame near 271,000 cycles.
+        write_register(WINDOW_X, 32'd0);
+        write_register(WINDOW_Y, 32'd4095);
+        write_register(CONTROL, 32'd1);
+        commit();
+        context_text     = "window at y = 4095 in a frame of 4223 lines";
+        checked_before   = pairs_model_checked;
+        unchecked_before = pairs_unchecked;
+        for (int line = 0; line < 4095 + 128; line++) begin
+            for (int column = 0; column < 64; column++)
+                push_cycle(1'b1, column == 0, line == 0 && column == 0, random_codes());
+            if (line >= 4095)
+                push_idle(3);
+        end
+        push_idle(20);
+        wait_flight_empty();
+        if (pairs_model_checked - checked_before != 128 * 64 || pairs_unchecked != unchecked_before)
+            fail($sformatf("%0d window pairs checked and %0d unchecked, 8192 checked expected",
+                           pairs_model_checked - checked_before, pairs_unchecked - unchecked_before));
+        context_text = "";
+    endtask
+
+    // ========================================================================
+    // Test: window origin, frames after a frame that breaks the rules
+    // ========================================================================
+
+    function automatic string break_name(int kind);
+        case (kind)
+            0:       return "lines of 7 pairs";
+            1:       return "lines one pair short of rule S1";
+            2:       return "its end after window line 5";
+            default: return "its end after window line 7";
+        endcase
+    endfunction
+
+    // A dry pass of two unmarked frames through the rule checker, one with
+    // short lines and one that ends inside the window. The checker state is
+    // put back afterwards, so the stream's own frames are judged as before.
+    task automatic rule_checker_check();
+        bit saved_open;
+        int saved [11];
+        int short_lines;
+        int short_frame;
+
+        saved_open = rule_frame_open;
+        saved = '{rule_window_x, rule_window_y, rule_lines, rule_line_pairs, rule_pairs, rule_window_edge,
+                  rule_last_edge, rule_frames, rule_marked, rule_seen, active_window_x};
+        active_window_x  = 8;
+        rule_frame_open  = 1'b0;
+        rule_window_edge = -100;
+        rule_dry         = 1'b1;
+
+        rule_dry_count = 0;
+        for (int line = 0; line < active_window_y + 128; line++)
+            for (int column = 0; column < 7; column++)
+                rule_pair(line == 0 && column == 0, column == 0, column, line, line * 8 + column);
+        rule_frame_end();
+        short_lines = rule_dry_count;
+
+        rule_dry_count = 0;
+        for (int line = 0; line < active_window_y + 10; line++)
+            for (int column = 0; column < 68; column++)
+                rule_pair(line == 0 && column == 0, column == 0, column, line, line * 69 + column);
+        rule_frame_end();
+        short_frame = rule_dry_count;
+
+        rule_dry         = 1'b0;
+        rule_frame_open  = saved_open;
+        rule_window_x    = saved[0];
+        rule_window_y    = saved[1];
+        rule_lines       = saved[2];
+        rule_line_pairs  = saved[3];
+        rule_pairs       = saved[4];
+        rule_window_edge = saved[5];
+        rule_last_edge   = saved[6];
+        rule_frames      = saved[7];
+        rule_marked      = saved[8];
+        rule_seen        = saved[9];
+        active_window_x  = saved[10];
+        if (short_lines == 0)
+            fail("the stream rule checker passes an unmarked frame of 7-pair lines");
+        if (short_frame == 0)
+            fail("the stream rule checker passes an unmarked frame that ends inside the window");
+    endtask
+
+    // Frame B breaks a rule, so its window pairs go unchecked, and frame C
+    // after it must be corrected from tile (0, 0) on. Frame C is cut by a
+    // reset once three window lines have left, except in the first round,
+    // where frames A and C are whole.
+    task automatic test_broken_frames();
+        int positions [4][2] = '{'{8, 4}, '{0, 4}, '{8, 0}, '{0, 0}};
+        int window_x;
+        int window_y;
+        int line_pairs;
+        int hblank;
+        int broken_pairs;
+        int broken_lines;
+        int broken_hblank;
+        int checked_before;
+        int tag;
+        bit whole;
+
+        rule_checker_check();
+        tag = 400;
+        foreach (positions[p])
+            for (int kind = 0; kind < 4; kind++) begin
+                window_x   = positions[p][0];
+                window_y   = positions[p][1];
+                line_pairs = (window_x + 128) / 2;
+                hblank     = window_x == 0 ? 3 : 0;
+                whole      = p == 0 && kind == 0;
+
+                broken_pairs  = kind == 0 ? 7 : kind == 1 ? line_pairs - 1 : line_pairs;
+                broken_lines  = kind == 2 ? window_y + 6 : kind == 3 ? window_y + 8 : window_y + 128;
+                broken_hblank = kind == 0 && window_x != 0 ? 1 : hblank;
+
+                write_register(WINDOW_X, 32'(window_x));
+                write_register(WINDOW_Y, 32'(window_y));
+                write_register(CONTROL, 32'd1);
+                commit();
+                context_text   = $sformatf("window (%0d, %0d), frame after one with %s", window_x, window_y,
+                                           break_name(kind));
+                checked_before = pairs_model_checked;
+                if (whole) begin
+                    push_frame(line_pairs, window_y + 128, hblank);
+                    push_idle(8);
+                end
+                push_frame(broken_pairs, broken_lines, broken_hblank, MODE_ANY, 0, 0, kind < 2 ? 1 << 1 : 1 << 3);
+                push_idle(8);
+                push_frame(line_pairs, window_y + 128, hblank, MODE_MODEL, tag);
+                if (whole) begin
+                    push_idle(8);
+                    wait_flight_empty();
+                end else begin
+                    while (!tag_edge.exists(tag))
+                        @(negedge pix_clk);
+                    until_pix_edge(tag_edge[tag] + (window_y + 3) * (line_pairs + hblank) + 12);
+                    cut_frame();
+                end
+                if (pairs_model_checked - checked_before < 3 * 64)
+                    fail($sformatf("only %0d window pairs of frames A and C checked", pairs_model_checked - checked_before));
+                tag++;
+            end
+        context_text = "";
+    endtask
+
+    // ========================================================================
+    // Test: stress, gain update start against the next frame start
+    // ========================================================================
+
+    function automatic string map_name(int map);
+        case (map)
+            MAP_GAIN: return "gain";
+            1:        return "stress red";
+            2:        return "stress green";
+            default:  return "stress blue";
+        endcase
+    endfunction
+
+    task automatic load_random_maps();
+        logic [63:0] words[];
+        words = new[TILES];
+        for (int i = 0; i < TILES; i++)
+            words[i] = random_gain_word(1024, 12287, 64);
+        load_gain_tiles(0, TILES, words);
+        for (int color = 0; color < 3; color++) begin
+            write_register(MAP_SELECT, 32'(MAP_STRESS_RED + color));
+            write_register(MAP_TILE, 32'h0);
+            for (int i = 0; i < TILES; i++)
+                write_register(MAP_DATA, rng.next());
+        end
+    endtask
+
+    // Words of one map read back against the words the bench wrote. A word
+    // that differs is reported once and then taken as read.
+    task automatic check_map_words(int map, int first, int count);
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [63:0] expected;
+        bit          error;
+        bit          acknowledged;
+        int          tile;
+
+        write_register(MAP_SELECT, 32'(map));
+        write_register(MAP_TILE, 32'(first));
+        for (int i = 0; i < count; i++) begin
+            tile = (first + i) % TILES;
+            transfer(1'b0, MAP_DATA, 32'h0, error, low, acknowledged);
+            high = 32'h0;
+            if (map == MAP_GAIN)
+                transfer(1'b0, MAP_DATA, 32'h0, error, high, acknowledged);
+            if (error) begin
+                fail($sformatf("read of %s tile %0d refused", map_name(map), tile));
+            end else if (map == MAP_GAIN) begin
+                expected = gain_map[tile];
+                if (!gain_known[tile])
+                    fail($sformatf("gain tile %0d has no model", tile));
+                else if ({high, low} !== expected)
+                    fail($sformatf("gain tile %0d loaded %h reads back %h", tile, expected, {high, low}));
+                gain_map[tile] = {high, low};
+            end else begin
+                if (!stress_known[map - 1][tile])
+                    fail($sformatf("%s tile %0d has no model", map_name(map), tile));
+                else if (low !== stress_map[map - 1][tile])
+                    fail($sformatf("%s tile %0d loaded %0d reads back %0d", map_name(map), tile,
+                                   stress_map[map - 1][tile], low));
+                stress_map[map - 1][tile] = low;
+            end
+        end
+        map_tile = (first + count) % TILES;
+        map_half = 1'b0;
+    endtask
+
+    localparam int EDGE_PAIRS = 74;
+    localparam int EDGE_LINES = 129;
+
+    // Stress frames back to back, each followed by the next frame start at
+    // a swept number of idle cycles after its last pair. Weights and step
+    // are 0, so no map word may change, whatever the update does.
+    task automatic update_start_sweep();
+        int          gaps [12] = '{32, 30, 31, 33, 34, 35, 36, 37, 38, 39, 40, 41};
+        bit          cut [12];
+        int          last_edge;
+        int          start_edge;
+        logic [31:0] status;
+
+        write_register(WINDOW_X, 32'd20);
+        write_register(WINDOW_Y, 32'd1);
+        write_register(CONTROL, 32'd1);
+        write_register(ACTIVE_LINES, 32'(EDGE_LINES));
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(STRESS_INTERVAL, 32'd1);
+        write_register(AGING_WEIGHT, 32'd0);
+        write_register(GAIN_STEP, 32'd0);
+        commit();
+
+        // queued at once, so that every gap is exact
+        foreach (gaps[i]) begin
+            push_frame(EDGE_PAIRS, EDGE_LINES, 1, MODE_MODEL, 300 + i);
+            push_idle(gaps[i] - 1);
+        end
+        push_frame(EDGE_PAIRS, EDGE_LINES, 1, MODE_MODEL, 300 + $size(gaps));
+        push_idle(40);
+
+        foreach (gaps[i]) begin
+            context_text = $sformatf("frame start %0d edges after the last pair of a stress frame", gaps[i] + 1);
+            while (!tag_edge.exists(301 + i))
+                @(negedge pix_clk);
+            start_edge = tag_edge[301 + i];
+            last_edge  = tag_edge[300 + i] + EDGE_LINES * (EDGE_PAIRS + 1) - 2;
+            if (start_edge - last_edge != gaps[i] + 1)
+                fail($sformatf("stimulus: frame start taken %0d edges after the last pair", start_edge - last_edge));
+            until_pix_edge(start_edge + 40);
+            read_status(status);
+            cut[i] = status[UPDATE_CUT];
+            if (cut[i])
+                write_register(STATUS, 32'h1 << UPDATE_CUT);
+            $display("INFO %s: UPDATE_CUT %b", context_text, cut[i]);
+
+            // The tap sees the last pair after edge last + 6, so its 32 idle
+            // cycles end after edge last + 38, and the update starts at the
+            // next edge at the earliest.
+            if (cut[i] && start_edge <= last_edge + 38)
+                fail("UPDATE_CUT set by a frame start taken before the update could start");
+            if (!cut[i] && start_edge >= last_edge + 42)
+                fail("UPDATE_CUT clear after a frame start taken while the update ran");
+
+            until_pix_edge(start_edge + 20 * (EDGE_PAIRS + 1));
+            for (int map = MAP_GAIN; map <= 3; map++)
+                check_map_words(map, 0, 2);
+        end
+        context_text = "";
+
+        foreach (gaps[i])
+            foreach (gaps[j])
+                if (gaps[i] < gaps[j] && cut[i] && !cut[j])
+                    fail($sformatf("UPDATE_CUT set by a frame start %0d edges after the last pair, clear at %0d",
+                                   gaps[i] + 1, gaps[j] + 1));
+        wait_flight_empty();
+        wait_status_clear(32'h1 << MAPS_BUSY | 32'h1 << UPDATE_RUNNING);
+        expect_register(STATUS, 32'h0, 32'h1 << UPDATE_CUT);
+    endtask
+
+    // Stress saturates at these settings (s = 65535), so the update reads
+    // only the last two efficiency knots of each color.
+    task automatic write_update_settings(int step);
+        for (int color = 0; color < 3; color++) begin
+            write_register(knot_address(2, color, KNOTS - 2), 32'(rng.range(4096, 12287)));
+            write_register(knot_address(2, color, KNOTS - 1), 32'(rng.range(4096, 12287)));
+        end
+        write_register(MATCH_RED, 32'(rng.range(3000, 6000)));
+        write_register(MATCH_GREEN, 32'(rng.range(3000, 6000)));
+        write_register(MATCH_BLUE, 32'(rng.range(3000, 6000)));
+        write_register(GAIN_STEP, 32'(step));
+    endtask
+
+    // A stress frame, then a frame with other update settings that is not a
+    // stress frame, taken 33 edges after the last pair: before the update
+    // can start. No gain may change. Once MAPS_BUSY falls, a write of tile
+    // 1023, the update's last, must stay.
+    task automatic update_settings_frame();
+        int          start_edge;
+        int          last_edge;
+        bit          written;
+        bit          reported;
+        logic [31:0] status;
+        logic [63:0] word;
+
+        // the frame count restarts, so the first frame is a stress frame
+        cut_frame();
+        write_register(WINDOW_X, 32'd16);
+        write_register(WINDOW_Y, 32'd0);
+        write_register(CONTROL, 32'd1);
+        write_register(ACTIVE_LINES, 32'd128);
+        write_register(STRESS_CONTROL, 32'd1);
+        write_register(STRESS_INTERVAL, 32'd2);
+        write_register(AGING_WEIGHT, 32'd0);
+        write_update_settings(rng.range(20, 90));
+        commit();
+        push_frame(72, 128, 1, MODE_MODEL, 320);
+        push_idle(31);
+        push_frame(72, 128, 1, MODE_MODEL, 321);
+        push_idle(40);
+
+        // pending writes wait until the commit has loaded at R7
+        while (!tag_edge.exists(320))
+            @(negedge pix_clk);
+        pix_cycles(20);
+        write_update_settings(rng.range(100, 255));
+        commit();
+        while (!tag_edge.exists(321))
+            @(negedge pix_clk);
+        start_edge = tag_edge[321];
+        last_edge  = tag_edge[320] + 128 * 73 - 2;
+        if (start_edge - last_edge != 33)
+            fail($sformatf("stimulus: frame start taken %0d edges after the last pair", start_edge - last_edge));
+
+        context_text = "frame 33 edges after a stress frame, with other update settings";
+        written  = 1'b0;
+        reported = 1'b0;
+        until_pix_edge(start_edge + 8);
+        while (pix_edges < start_edge + 128 * 73) begin
+            read_status(status);
+            if (!status[MAPS_BUSY] && status[UPDATE_RUNNING] && !reported) begin
+                fail($sformatf("MAPS_BUSY clear while the gain update runs (STATUS %h)", status));
+                reported = 1'b1;
+            end
+            if (!status[MAPS_BUSY] && !written) begin
+                word = random_gain_word(1024, 12287, 64);
+                gain_volatile[TILES - 1] = 1'b1;
+                write_register(MAP_SELECT, 32'(MAP_GAIN));
+                write_register(MAP_TILE, 32'(TILES - 1));
+                write_register(MAP_DATA, word[31:0]);
+                write_register(MAP_DATA, word[63:32]);
+                written = 1'b1;
+            end
+        end
+        if (!written)
+            fail("MAPS_BUSY set throughout a frame that is not a stress frame");
+        wait_flight_empty();
+        gain_volatile[TILES - 1] = 1'b0;
+        read_status(status);
+        if (status[UPDATE_CUT])
+            fail("UPDATE_CUT set though the frame start came before the update could start");
+        if (status[MAPS_BUSY] || status[UPDATE_RUNNING])
+            fail($sformatf("STATUS %h after a frame that is not a stress frame", status));
+        context_text = "";
+    endtask
+
+    task automatic test_update_start();
+        // The case ends on a stress frame without its update, so the maps
+        // stay busy until a reset.
+        cut_frame();
+        load_random_maps();
+        update_start_sweep();
+        update_settings_frame();
+        for (int map = MAP_GAIN; map <= 3; map++)
+            check_map_words(map, 0, TILES);
+    endtask
+
+    // ========================================================================
     // Run control
     // ========================================================================
 
@@ -3528,7 +3965,9 @@ module udcc_tb;
         case (test_name)
             "unit_gain":                          watchdog_ns = 2.0e6;
             "workload", "passthrough":            watchdog_ns = 8.0e6;
-            "registers", "pixel_reset", "stress": watchdog_ns = 12.0e6;
+            "registers", "pixel_reset":           watchdog_ns = 12.0e6;
+            "correction":                         watchdog_ns = 14.0e6;
+            "stress":                             watchdog_ns = 27.0e6;
             default:                              watchdog_ns = 8.0e6;
         endcase
         fork
@@ -3545,13 +3984,22 @@ module udcc_tb;
             "workload":      test_workload();
             "passthrough":   test_passthrough();
             "unit_gain":     test_unit_gain();
-            "correction":    test_case("correction");
-            "window_origin": test_case("window_origin");
+            "correction": begin
+                test_case("correction");
+                test_window_limits();
+            end
+            "window_origin": begin
+                test_case("window_origin");
+                test_broken_frames();
+            end
             "commit": begin
                 test_case("commit");
                 test_commit_edge();
             end
-            "stress":        test_case("stress");
+            "stress": begin
+                test_case("stress");
+                test_update_start();
+            end
             "gain_accuracy": test_case("gain_accuracy");
             "registers": begin
                 test_registers();
