@@ -512,15 +512,12 @@ The plan, section 10.1, gives the base count of the signed-off block.
 The README, section Status, gives the current status. At this writing it
 lists these items as open:
 
-- The clean rebuild of the frozen block by ``make signoff`` has not
-  finished and has no sign-off yet, and ``make handoff`` has not run on it.
-- The kit-update ECO is being tried on the signed-off block. The
-  replacement of all banned instances works, and the first repair round
-  left a setup miss on the port path from ``in_frame_start``. The second
-  round, the final stage, the sign-off and checks of the ECO and its
-  hand-off views have not run.
-- ``make signoff`` now builds the ECO after the frozen block, and
-  ``make handoff`` writes the views of both designs, but neither has run
-  end to end.
+- The RTL changed after the signed-off layout H1k to mend three faults, so
+  the block to hand over is the rebuild of the mended RTL by ``make``. That
+  rebuild has run through the detailed route and has no sign-off and no
+  hand-off views yet.
+- The kit-update ECO waits for that rebuild. Its scripts were tried on
+  earlier layouts, and it has had no final stage, sign-off or hand-off
+  views.
 - The timing margins are thin: setup at the slow corner, hold at the fast
   corner, and ``pix_clk`` skew against its limit (section 4.1).

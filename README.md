@@ -8,7 +8,7 @@ The picture is the routed block of run H1k (runs/README.rst, section 27), drawn 
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. The rebuild of the frozen block by `make signoff` from a clean checkout (run R1) and the kit-update ECO are in progress and have no sign-off yet (Status, Open); the table is H1k's.
+The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. Commit d55a48d mends three RTL faults that directed bench cases found (Status), so H1k is the layout of the RTL before them and is no longer the block to hand over. Run R2 rebuilds the mended RTL by `make` from a clean checkout (commit d55a48d; runs/README.rst, section 29) and has no sign-off yet. The table stays H1k's until R2 is signed off, and the kit-update ECO waits for R2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,6 +33,9 @@ The targets are those of the block implementation specification, Targets. RTL fr
 ## Status
 
 Closed:
+- Three RTL faults, mended at commit d55a48d, each with bench cases (commit fb1e088) that fail on the RTL before it and pass on it, and with the twelve runs passing (signoff `--only bench`, 16 of 16 items). The gain update waits while a frame start is between R1 and R7 (before, the `stress` run's new sweep fired the stress port assertion in the map access). The gain fetch keeps a home copy of tile (0, 0) and loads it at every frame start (before, the `window_origin` run's frame after one with 7-pair lines took a stale tile in line 4, pairs 4 to 6). The line count has 13 bits (before, the `correction` run found line 4096 passed uncorrected with the window at y = 4095). Coverage and mutants pass on the mended RTL with the new bench (run below).
+- CI holds its own global placement to the floorplan targets (commit f6418c3): `make test` runs check_floorplan.py on CI's global placement and on 17 faulty copies of it, each of which must fail with its expected line. CI does not hold three targets, because global placement cannot show them: utilization (its band is for the repaired placement), the scan chains (stitched in the clock-tree stage) and signal wires on met5 (no signal wires before routing). `make signoff` judges all three on the final layout.
+- The interface specification's gaps (commit 8033613): rule S5 (2,048 pairs a line, 8,192 lines a frame), register latency bounds, the update start against a frame start, the home copy of tile (0, 0), and the other items of that commit.
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
@@ -48,13 +51,15 @@ Closed:
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- The clean rebuild R1 (`make signoff` in a fresh clone, 12 threads; runs/README.rst, section 28) has run from synthesis to the detailed route: synthesis, floorplan and global placement equal H1's line for line, placement and the clock tree differ only in the orientation of 28 buffers, and the detailed route took 2 h 12 min. Stage times so far: synthesis 4 min 50 s, floorplan 31 s, global placement 2 min 16 s, placement 8 min 46 s, clock tree 10 min 43 s, global route 10 min 42 s, repair on global routes 12 min 41 s, detailed route 2 h 12 min. The routed repair's first try stopped with DRT-0352 after its post-route diode round; that round now leaves the nets to the mending stage (commit 2ed8084), and `make signoff` was started again from the routed repair. R1 has no sign-off yet, and `make handoff` has not run on it.
-- The kit-update ECO (mk/eco.mk, flow/udcc/eco_*.tcl, signoff/udcc_eco.toml) is being tried on H1k (trials E1): the replacement of all 6,675 banned instances works, and the first repair round left setup at -0.054 ns on the port path from in_frame_start. Not yet run: the second round, the final stage, the ECO's sign-off and own checks, its hand-off views. The ECO's clock step bounds the earliest clock pins by delay buffers under a ceiling and leaves the latest as they are. Its repair round still inserts diodes after its route, which R1 showed can congest the guides.
+- Run R2 (`make gds` in a fresh clone of d55a48d at 12 threads, build folder under /var/cache) has run from synthesis through the detailed route and was in its routed repair at this writing (runs/README.rst, section 29). Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min (0 violations, 382 antenna nets). Setup after the repair on global routes is -0.374 ns at ss on the in_valid path into the degamma clock gates (R1: -0.204 ns). Its remaining stages, sign-off, own checks and hand-off views have not run.
+- The twelve bench runs took 75 s together with the new cases, on a machine that also ran a detailed route (the bench before them took 47 to 50 s there), against the 40 s aim. On the RTL before d55a48d the `window_origin` run printed failures for the windows at (8, 4) and (0, 4) before its error limit, so the cases at (8, 0) and (0, 0) were not seen to fail one by one.
+- The floorplan check does not read the placer's soft keep-outs in the DEF's BLOCKAGES section, and does not check at global placement that every register is a scan flop.
+- R1, the rebuild of the RTL before d55a48d, reached GDS earlier; its sign-off was stopped before it finished and was not recorded, and its folder and logs were lost when the machine was replaced (runs/README.rst, section 29).
+- The kit-update ECO (mk/eco.mk, flow/udcc/eco_*.tcl, signoff/udcc_eco.toml) waits for R2. Its scripts were tried on H1k (trials E1 to E7, runs/README.rst, sections 28 and 29) and on R1's replacement, where the first repair round left setup misses on the regamma rank; it has had no final stage, sign-off or hand-off views. Its scripts stay as they are in the tree, outside CI except for the kit-update test and the change count's failing case.
 - `make signoff` now runs the ECO after the frozen block, and `make handoff` writes both designs' views; neither has run end to end.
 - The margins are thin: setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns. The skew step of the first round does not bound how late the registers behind a delayed clock gate come.
 - The mending step treats an antenna diode's pin as a load: on H1k it put a buffer halfway on net3188 for 64 pins that are all diodes (section 27).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
-- The twelve bench runs took 52 s together in H1k's sign-off run. After the passthrough run was cut short and the waits between frame counts shortened, a bench run took 37.6 s, but on a loaded machine the same binary's stress run varied from 7.4 to 13.6 s, so the gain is not shown; the simulated cycles fell only from 1,049,356 to 1,048,540, since the new tile (0, 0) check adds about 11,200.
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair routes the five non-default-rule nets anew; on H1k the own clock check finds every clock net whole and sign-off's LVS passes.
 - Weaknesses found by reasoning: the registers run checks PARITY_ERRORS only as a range, since it leaves tile rows 8 to 31 at their power-up contents. One random generator feeds both the host's bus noise and the stimulus, so an added transfer reshuffles the rest of a run and some catches depend on the draw. The new check of a register write meeting a fetch read met it once in its run, so a change of transfer timing could leave that case unreached while the check still passes. The responder's wait for a low request after reset (register responder, line 99) cannot be reached with a reset of the specified minimum length, and is not tested.
 
@@ -66,7 +71,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, the four-state reset simulation of the synthesized netlist, the kit-update script's test and the ECO change count's failing case.
+It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), the floorplan check on the global placement and on faulty copies of it, `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, the four-state reset simulation of the synthesized netlist, the kit-update script's test and the ECO change count's failing case.
 
 `make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out. The nets that its route leaves breaking an antenna rule go to the mending stage; ANTENNA_ROUNDS now sets only the ECO repair's rounds. `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, then builds the ECO in `build/udcc_eco` (`make eco-swap`, `eco-repair`, `eco-mend`, `eco-final`, `eco-gds`) and runs `signoff run signoff/udcc_eco.toml --record` with the ECO's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff` and `build/udcc_eco/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
 
