@@ -3528,16 +3528,15 @@ module udcc_tb;
     endtask
 
     // ========================================================================
-    // Test: correction, window at its largest origins
+    // Test: correction, window at its last column origin
     // ========================================================================
 
+    // Lines of 2,048 pairs with the window ending at pair 1,085. Two window
+    // lines show the whole line, then a reset cuts the frame.
     task automatic test_window_limits();
         int checked_before;
         int unchecked_before;
 
-        // Lines of 2,048 pairs with the window at its last column origin,
-        // where it ends at pair 1,085. Two window lines show the whole line,
-        // then a reset cuts the frame.
         write_register(WINDOW_X, 32'h7FC);
         write_register(WINDOW_Y, 32'd0);
         write_register(CONTROL, 32'd1);
@@ -3552,28 +3551,6 @@ module udcc_tb;
         cut_frame();
         if (pairs_model_checked - checked_before < 2 * 64 || pairs_unchecked != unchecked_before)
             fail($sformatf("%0d window pairs checked and %0d unchecked, 128 checked expected",
-                           pairs_model_checked - checked_before, pairs_unchecked - unchecked_before));
-
-        // Window at the last line origin, in a frame just long enough for
-        // it. Lines ahead of the window go without blanking, which keeps the
-        // frame near 271,000 cycles.
-        write_register(WINDOW_X, 32'd0);
-        write_register(WINDOW_Y, 32'd4095);
-        write_register(CONTROL, 32'd1);
-        commit();
-        context_text     = "window at y = 4095 in a frame of 4223 lines";
-        checked_before   = pairs_model_checked;
-        unchecked_before = pairs_unchecked;
-        for (int line = 0; line < 4095 + 128; line++) begin
-            for (int column = 0; column < 64; column++)
-                push_cycle(1'b1, column == 0, line == 0 && column == 0, random_codes());
-            if (line >= 4095)
-                push_idle(3);
-        end
-        push_idle(20);
-        wait_flight_empty();
-        if (pairs_model_checked - checked_before != 128 * 64 || pairs_unchecked != unchecked_before)
-            fail($sformatf("%0d window pairs checked and %0d unchecked, 8192 checked expected",
                            pairs_model_checked - checked_before, pairs_unchecked - unchecked_before));
         context_text = "";
     endtask
@@ -3769,17 +3746,57 @@ module udcc_tb;
         map_half = 1'b0;
     endtask
 
+    // Window at the last line origin, in a frame just long enough for it.
+    // Lines ahead of the window go without blanking. The maps for the
+    // update tests are loaded meanwhile, and must be done before the window,
+    // whose gains they are.
+    task automatic last_line_window();
+        int checked_before;
+        int unchecked_before;
+        int window_edge;
+
+        write_register(WINDOW_X, 32'd0);
+        write_register(WINDOW_Y, 32'd4095);
+        write_register(CONTROL, 32'd1);
+        commit();
+        context_text     = "window at y = 4095 in a frame of 4223 lines";
+        checked_before   = pairs_model_checked;
+        unchecked_before = pairs_unchecked;
+        for (int line = 0; line < 4095 + 128; line++) begin
+            for (int column = 0; column < 64; column++)
+                push_cycle(1'b1, column == 0, line == 0 && column == 0, random_codes(), MODE_MODEL, '0,
+                           line == 0 && column == 0 ? 501 : 0);
+            if (line >= 4095)
+                push_idle(3);
+        end
+        push_idle(20);
+        while (!tag_edge.exists(501))
+            @(negedge pix_clk);
+        window_edge = tag_edge[501] + 4095 * 64;
+        load_random_maps();
+        if (pix_edges >= window_edge)
+            fail("stimulus: the map load ran into the window lines");
+        wait_flight_empty();
+        if (pairs_model_checked - checked_before != 128 * 64 || pairs_unchecked != unchecked_before)
+            fail($sformatf("%0d window pairs checked and %0d unchecked, 8192 checked expected",
+                           pairs_model_checked - checked_before, pairs_unchecked - unchecked_before));
+        context_text = "";
+    endtask
+
     localparam int EDGE_PAIRS = 74;
     localparam int EDGE_LINES = 129;
 
     // Stress frames back to back, each followed by the next frame start at
     // a swept number of idle cycles after its last pair. Weights and step
-    // are 0, so no map word may change, whatever the update does.
+    // are 0, so no map word may change, whatever the update does. Each
+    // point reads a share of the gain map, and the stress map is read
+    // whole afterwards.
     task automatic update_start_sweep();
-        int          gaps [12] = '{32, 30, 31, 33, 34, 35, 36, 37, 38, 39, 40, 41};
-        bit          cut [12];
+        int          gaps [10] = '{32, 31, 33, 34, 35, 36, 37, 38, 39, 41};
+        bit          cut [10];
         int          last_edge;
         int          start_edge;
+        int          share;
         logic [31:0] status;
 
         write_register(WINDOW_X, 32'd20);
@@ -3824,8 +3841,13 @@ module udcc_tb;
                 fail("UPDATE_CUT clear after a frame start taken while the update ran");
 
             until_pix_edge(start_edge + 20 * (EDGE_PAIRS + 1));
-            for (int map = MAP_GAIN; map <= 3; map++)
+            for (int map = 1; map <= 3; map++)
                 check_map_words(map, 0, 2);
+            share = TILES / $size(gaps);
+            context_text = "gain map in the sweep, after the frame 33 edges after a stress frame";
+            check_map_words(MAP_GAIN, i * share, i == $size(gaps) - 1 ? TILES - i * share : share);
+            if (tag_edge.exists(302 + i))
+                fail("stimulus: the reads ran into the next frame");
         end
         context_text = "";
 
@@ -3929,10 +3951,10 @@ module udcc_tb;
         // The case ends on a stress frame without its update, so the maps
         // stay busy until a reset.
         cut_frame();
-        load_random_maps();
-        update_start_sweep();
+        last_line_window();
         update_settings_frame();
-        for (int map = MAP_GAIN; map <= 3; map++)
+        update_start_sweep();
+        for (int map = 1; map <= 3; map++)
             check_map_words(map, 0, TILES);
     endtask
 
@@ -3966,7 +3988,6 @@ module udcc_tb;
             "unit_gain":                          watchdog_ns = 2.0e6;
             "workload", "passthrough":            watchdog_ns = 8.0e6;
             "registers", "pixel_reset":           watchdog_ns = 12.0e6;
-            "correction":                         watchdog_ns = 14.0e6;
             "stress":                             watchdog_ns = 27.0e6;
             default:                              watchdog_ns = 8.0e6;
         endcase

@@ -33,7 +33,7 @@ The targets are those of the block implementation specification, Targets. RTL fr
 ## Status
 
 Closed:
-- Three RTL faults, mended at commit d55a48d, each with bench cases (commit fb1e088) that fail on the RTL before it and pass on it, and with the twelve runs passing (signoff `--only bench`, 16 of 16 items). The gain update waits while a frame start is between R1 and R7 (before, the `stress` run's new sweep fired the stress port assertion in the map access). The gain fetch keeps a home copy of tile (0, 0) and loads it at every frame start (before, the `window_origin` run's frame after one with 7-pair lines took a stale tile in line 4, pairs 4 to 6). The line count has 13 bits (before, the `correction` run found line 4096 passed uncorrected with the window at y = 4095). Coverage and mutants pass on the mended RTL with the new bench (run below).
+- Three RTL faults, mended at commit d55a48d, each with bench cases (commit fb1e088) that fail on the RTL before it and pass on it, and with the twelve runs passing (signoff `--only bench`, 16 of 16 items). The gain update waits while a frame start is between R1 and R7 (before, the `stress` run's new sweep fired the stress port assertion in the map access). The gain fetch keeps a home copy of tile (0, 0) and loads it at every frame start (before, the `window_origin` run's frame after one with 7-pair lines took a stale tile in line 4, pairs 4 to 6). The line count has 13 bits (before, the `stress` run found line 4096 passed uncorrected with the window at y = 4095). Bench, coverage and mutants pass on the mended RTL with the new bench (`signoff run --only bench,coverage,mutants`; survivors 2, 28 and 100 as before).
 - CI holds its own global placement to the floorplan targets (commit f6418c3): `make test` runs check_floorplan.py on CI's global placement and on 17 faulty copies of it, each of which must fail with its expected line. CI does not hold three targets, because global placement cannot show them: utilization (its band is for the repaired placement), the scan chains (stitched in the clock-tree stage) and signal wires on met5 (no signal wires before routing). `make signoff` judges all three on the final layout.
 - The interface specification's gaps (commit 8033613): rule S5 (2,048 pairs a line, 8,192 lines a frame), register latency bounds, the update start against a frame start, the home copy of tile (0, 0), and the other items of that commit.
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
@@ -52,7 +52,7 @@ Closed:
 
 Open:
 - Run R2 (`make gds` in a fresh clone of d55a48d at 12 threads, build folder under /var/cache) has run from synthesis through the detailed route and was in its routed repair at this writing (runs/README.rst, section 29). Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min (0 violations, 382 antenna nets). Setup after the repair on global routes is -0.374 ns at ss on the in_valid path into the degamma clock gates (R1: -0.204 ns). Its remaining stages, sign-off, own checks and hand-off views have not run.
-- The twelve bench runs took 75 s together with the new cases, on a machine that also ran a detailed route (the bench before them took 47 to 50 s there), against the 40 s aim. On the RTL before d55a48d the `window_origin` run printed failures for the windows at (8, 4) and (0, 4) before its error limit, so the cases at (8, 0) and (0, 0) were not seen to fail one by one.
+- The twelve bench runs took 71 s together with the new cases (signoff's own note, on a machine that also ran the rebuild), against the 40 s aim; the bench before them took 44 s there. The stress run alone is about 746,000 cycles, of which the 4,223-line frame is 271,000; getting under 40 s would mean reading back a sample of the map words, fewer sweep points or shorter frames after a broken one.
 - The floorplan check does not read the placer's soft keep-outs in the DEF's BLOCKAGES section, and does not check at global placement that every register is a scan flop.
 - R1, the rebuild of the RTL before d55a48d, reached GDS earlier; its sign-off was stopped before it finished and was not recorded, and its folder and logs were lost when the machine was replaced (runs/README.rst, section 29).
 - The kit-update ECO (mk/eco.mk, flow/udcc/eco_*.tcl, signoff/udcc_eco.toml) waits for R2. Its scripts were tried on H1k (trials E1 to E7, runs/README.rst, sections 28 and 29) and on R1's replacement, where the first repair round left setup misses on the regamma rank; it has had no final stage, sign-off or hand-off views. Its scripts stay as they are in the tree, outside CI except for the kit-update test and the change count's failing case.
