@@ -51,7 +51,7 @@ Closed:
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- Run R2 (`make gds` in a fresh clone of d55a48d at 12 threads, build folder under /var/cache) has run from synthesis through the detailed route and was in its routed repair at this writing (runs/README.rst, section 29). Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min (0 violations, 382 antenna nets). Setup after the repair on global routes is -0.374 ns at ss on the in_valid path into the degamma clock gates (R1: -0.204 ns). Its remaining stages, sign-off, own checks and hand-off views have not run.
+- Run R2 (`make gds` in a fresh clone of d55a48d at 12 threads, build folder under /var/cache) has run from synthesis through the routed repair and was in its mending stage at this writing (runs/README.rst, section 29). Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min (0 violations, 382 antenna nets). Setup after the repair on global routes is -0.374 ns at ss on the in_valid path into the degamma clock gates (R1: -0.204 ns). The routed repair took 1 h 15 min (0 violations after its route, 97 antenna nets); read as extracted by the mending stage it has -1.700 ns of setup with 22 slew misses, and the mending stage's own repair reached -0.016 ns (u_gain_update.base[2]) before its route. Its remaining stages, sign-off, own checks and hand-off views have not run.
 - The twelve bench runs took 71 s together with the new cases (signoff's own note, on a machine that also ran the rebuild), against the 40 s aim; the bench before them took 44 s there. The stress run alone is about 746,000 cycles, of which the 4,223-line frame is 271,000; getting under 40 s would mean reading back a sample of the map words, fewer sweep points or shorter frames after a broken one.
 - The floorplan check does not read the placer's soft keep-outs in the DEF's BLOCKAGES section, and does not check at global placement that every register is a scan flop.
 - R1, the rebuild of the RTL before d55a48d, reached GDS earlier; its sign-off was stopped before it finished and was not recorded, and its folder and logs were lost when the machine was replaced (runs/README.rst, section 29).
