@@ -35,7 +35,8 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #   6_5_antenna.odb      diodes beside the last pins that break an antenna rule
 #   6_6_mend.odb         third repair round, by mend.tcl on 6_5_antenna.odb:
 #                        what the second round's reroute broke
-#   6_7_scan.odb         no synchronizer's first stage before a lockup latch
+#   6_7_last.odb         last mends: scan order at the lockup latch, last
+#                        pins that break an antenna rule
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it
 # Each .odb has a .def beside it for the floorplan check and the picture.
 SYNTH_NETLIST  := $(BUILD_DIR)/1_synth.v
@@ -50,7 +51,7 @@ ROUTE_REPAIR_DB := $(BUILD_DIR)/6_3_route_repair.odb
 MEND_DB        := $(BUILD_DIR)/6_4_mend.odb
 ANTENNA_DB     := $(BUILD_DIR)/6_5_antenna.odb
 MEND2_DB       := $(BUILD_DIR)/6_6_mend.odb
-SCAN_DB        := $(BUILD_DIR)/6_7_scan.odb
+LAST_DB        := $(BUILD_DIR)/6_7_last.odb
 FINAL_DB       := $(BUILD_DIR)/6_final.odb
 FINAL_GDS      := $(BUILD_DIR)/6_final.gds
 LOG_DIR        := $(BUILD_DIR)/logs
@@ -61,7 +62,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again scan-mend final gds signoff handoff handoff-views ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again last-mend final gds signoff handoff handoff-views ci-flow early check-floorplan \
         check-floorplan-fails check-floorplan-global check-floorplan-global-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -118,11 +119,11 @@ $(STAMP_DIR)/antenna_fix.hash: FORCE $(MEND_DB)
 $(STAMP_DIR)/mend_again.hash: FORCE $(ANTENNA_DB)
 	$(call content_stamp,$(ANTENNA_DB) flow/udcc/route_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
-$(STAMP_DIR)/scan_mend.hash: FORCE $(MEND2_DB)
-	$(call content_stamp,$(MEND2_DB) flow/udcc/route_extract.tcl flow/udcc/scan_mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/last_mend.hash: FORCE $(MEND2_DB)
+	$(call content_stamp,$(MEND2_DB) flow/udcc/route_extract.tcl flow/udcc/last_mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
-$(STAMP_DIR)/final.hash: FORCE $(SCAN_DB)
-	$(call content_stamp,$(SCAN_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/final.hash: FORCE $(LAST_DB)
+	$(call content_stamp,$(LAST_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/gds.hash: FORCE $(FINAL_DB)
 	$(call content_stamp,$(FINAL_DB:.odb=.def) $(GDS_INPUTS) $(KLAYOUT_TEMPLATE),)
@@ -229,12 +230,12 @@ $(MEND2_DB): $(STAMP_DIR)/mend_again.hash | $(KIT_VIEWS)
 	EXTRACT_FROM=6_5_antenna EXTRACT_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend_extract.log
 	MEND_FROM=6_5_antenna MEND_TO=6_6_mend $(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_6_mend.log
 
-scan-mend: $(SCAN_DB)
+last-mend: $(LAST_DB)
 
-$(SCAN_DB): $(STAMP_DIR)/scan_mend.hash | $(KIT_VIEWS)
+$(LAST_DB): $(STAMP_DIR)/last_mend.hash | $(KIT_VIEWS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
-	EXTRACT_FROM=6_6_mend EXTRACT_TO=6_7_scan $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_7_scan_extract.log
-	$(OPENROAD) -no_init -exit flow/udcc/scan_mend.tcl 2>&1 | tee $(LOG_DIR)/6_7_scan.log
+	EXTRACT_FROM=6_6_mend EXTRACT_TO=6_7_last $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_7_last_extract.log
+	$(OPENROAD) -no_init -exit flow/udcc/last_mend.tcl 2>&1 | tee $(LOG_DIR)/6_7_last.log
 
 final: $(FINAL_DB)
 
