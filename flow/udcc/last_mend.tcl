@@ -31,6 +31,14 @@
 # one more route.  Pins that break a rule after that are reported, and the
 # sign-off judges them.
 #
+# Timing.  The third round's antenna buffers come after its repair: on R2
+# one of them, on the output of a mux4 in the gain update's multiplicand
+# path, left setup at -0.123 ns at ss as extracted (three endpoints), and
+# the round's resized _91173_ broke its slew and capacitance limits on its
+# new wire.  In the same edit, this stage mends slew and capacitance by the
+# repair rounds' rules and repairs setup to a target of 0.05 ns, the first
+# round's, since the new nets have no wires in its view.
+#
 # Where nothing needs mending, the stage saves the database unchanged.  It
 # reads the routed block's extraction, written in a session of its own
 # (route_extract.tcl with EXTRACT_FROM=6_6_mend EXTRACT_TO=6_7_last), as
@@ -67,6 +75,8 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 set extracted_line [format "as extracted: worst setup slack %.3f ns (scan enable at 0), hold slack %.3f ns (scan enable free), %d slew and %d capacitance misses" \
     $setup_slack $hold_slack [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 utl::info FLW 470 $extracted_line
+set last_setup_target 0.05
+set timing_misses [expr {$setup_slack < 0.0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -200,8 +210,8 @@ foreach latch [$block getInsts] {
 
 set violations [last_antennas "on the third round's wires"]
 
-if {![llength $swaps] && ![dict size $violations]} {
-    utl::info FLW 464 "no lockup latch follows a synchronizer's first stage and no pin breaks an antenna rule: database saved unchanged"
+if {![llength $swaps] && ![dict size $violations] && !$timing_misses} {
+    utl::info FLW 464 "no lockup latch follows a synchronizer's first stage, no pin breaks an antenna rule, and setup, slew and capacitance are met: database saved unchanged"
     puts $report "no change"
 } else {
 
@@ -242,7 +252,21 @@ if {$diode_master eq "NULL"} {
     utl::error FLW 477 "no master $antenna_diode_cell"
 }
 set diodes [diodes_beside_pins $block $violations $diode_master $last_diodes_per_pin [$block getDbUnitsPerMicron]]
+sta::find_timing_cmd 1
+
+# Slew and capacitance, then setup with scan_enable at 0
+set mended [mend_routed_limits $block ss_100C_1v60 $route_limit_margin $route_limit_buffer]
+sta::find_timing_cmd 1
+set_case_analysis 0 [get_ports scan_enable]
+if {[sta::worst_slack_cmd max] * 1e9 < $last_setup_target} {
+    repair_timing -setup -setup_margin $last_setup_target -skip_last_gasp
+}
+set line [format "after the limit mending (%d cells) and setup repair, before the route: worst setup slack %.3f ns, %d slew and %d capacitance misses" \
+    $mended [expr {[sta::worst_slack_cmd max] * 1e9}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+utl::info FLW 480 $line
+puts $report $line
 # scan_enable is free from here on, so that the shift links are timed
+unset_case_analysis [get_ports scan_enable]
 sta::find_timing_cmd 1
 
 # Setup and hold on the new links, the worst over both corners (the
