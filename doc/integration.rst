@@ -514,8 +514,9 @@ lists these items as open:
 
 - The RTL changed after the signed-off layout H1k to mend three faults, so
   the block to hand over is the rebuild of the mended RTL by ``make``. That
-  rebuild has run through the detailed route and has no sign-off and no
-  hand-off views yet.
+  rebuild (R2) has reached GDS, and its whole sign-off fails on 0.048 ns of
+  setup at one endpoint and on slew and capacitance on one net; its clock
+  skew is 0.621 ns against 0.6 ns. It has no hand-off views yet.
 - The kit-update ECO waits for that rebuild. Its scripts were tried on
   earlier layouts, and it has had no final stage, sign-off or hand-off
   views.

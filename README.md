@@ -4,11 +4,11 @@ Chimneyswift-UDCC is the under-display camera color compensator of an OLED displ
 
 ![routed layout](runs/udcc_routed.png)
 
-The picture is the routed block of run H1k (runs/README.rst, section 27), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches about 3.4 mm east of the core's west edge; the band's eastern 0.9 mm holds little more than grid straps.
+The picture is the routed block of run R2 (runs/README.rst, section 30), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches about 3.4 mm east of the core's west edge; the band's eastern 0.9 mm holds little more than grid straps.
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff.csv, runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. Commit d55a48d mends three RTL faults that directed bench cases found (Status), so H1k is the layout of the RTL before them and is no longer the block to hand over. Run R2 rebuilds the mended RTL by `make` from a clean checkout (commit d55a48d; runs/README.rst, section 29) and has no sign-off yet. The table stays H1k's until R2 is signed off, and the kit-update ECO waits for R2.
+The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. Commit d55a48d mends three RTL faults that directed bench cases found (Status), so H1k is the layout of the RTL before them and is no longer the block to hand over. Run R2 rebuilds the mended RTL by `make` from a clean checkout (the stages to the third repair round at commit d55a48d, the last mends, final stage and GDS at commit 020ab9b; runs/README.rst, sections 29 and 30). Its whole sign-off, `signoff run signoff/udcc.toml -D results=build/r2 --record -j 12` at commit 020ab9b, read SIGNOFF FAIL in about 5,460 s: setup -0.048 ns at ss on one endpoint (lane 0, value_r7 into the regamma triple_r8), and slew and capacitance misses on the one net to which the last mends gave antenna diodes (u_registers.efficiency_pending[1019]: 238.8 fF on its flop's Q against 102.5 fF, 3.494 ns at _90783_/A2, at ss). Its other 27 checks that apply pass, crossings and antenna among them (runs/signoff_r2_full.txt). The project's clock check reads 0.621 ns of pix_clk skew at ss against 0.6 ns. R2 is therefore not signed off: the misses stand in signoff/pending, runs/signoff.csv holds R2's recorded figures, and the table below stays H1k's (its figures are in runs/signoff_h1k_full.txt). The kit-update ECO waits for a signed-off R2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,9 +39,10 @@ Closed:
 - The interface specification (doc/interface.rst), the implementation plan (doc/plan.rst) and the review table (doc/design_review.rst).
 - The bit-accurate reference model, its 44 tests and the five generated cases.
 - The RTL at `KNOTS` = 33, frozen at commit 2b7d071, and a testbench written from the specification. The testbench reads back map words that it never wrote, so that every run passes from random power-up state on the RTL and at gate level. `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants` passes, and CI runs it.
-- Sign-off of the routed block: H1k, finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole in both modes at all three corners and reads SIGNOFF PASS (29 checks pass; frozen, rebuilt, levels, faults and record do not apply). signoff/pending is empty. The project's own checks pass on H1k's final folder: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset on both netlists; scan flush through all 8 chains; floorplan, pins, layers and chain balance.
+- Sign-off of the routed block: H1k, finished and streamed with the SRAM layouts merged, ran through `signoff run signoff/udcc.toml --record` whole in both modes at all three corners and reads SIGNOFF PASS (29 checks pass; frozen, rebuilt, levels, faults and record do not apply), with signoff/pending empty at that time. The project's own checks pass on H1k's final folder: clock insertion delay, skew and clock-path slew; hold-buffer share; four-state reset on both netlists; scan flush through all 8 chains; floorplan, pins, layers and chain balance.
 - The flow as make stages from synthesis to GDS and hand-off views. G1 was built by `make` from synthesis to detailed routing on a fresh folder; H1, on the present core and clock tree, by the stage scripts from the floorplan on, and H1k by the stage scripts of `make route-repair`, `mend`, `antenna-fix`, `mend-again`, `final` and `gds` in a folder of its own.
 - Global routing without overflow: 0 on H1's first route, with the spine nets at double width (run K9, section 24).
+- Stage 6_7_last (`make last-mend`, runs/README.rst, section 30): on R2 it moved the synchronizer's first stage off the lockup latch, after which sign-off's crossings check passes, and put diodes beside the last antenna pin, after which its antenna check passes.
 - The routed repair in four stages (runs/README.rst, sections 25 to 27): the first round (`make route-repair`: diodes, repair of slew, capacitance and setup with the SDC read after the extracted parasitics, useful skew on the late clock gates, hold repair, one antenna round); the second round (`make mend`: extraction, mending of the pins that the first round's new nets break, antenna buffers and rounds); the diode fix (`make antenna-fix`: diodes beside the last pins that break an antenna rule); the third round (`make mend-again`: the mending again on the diode fix's wires).
 - The hand-off views of H1k by the steps of `make handoff` (2 threads): a timing model at each corner in a session of its own, the SDC of both modes, the LEF abstract (232 pins in the team's order), the netlist (33 ports in order), GDS and SPEF per corner.
 - The kit update by script at build time (`make eco-kit`, scripts/kit_update.py): the don't-use list found by pattern in the kit's Liberty (13 cells), the flow's layer RC and the three corners' extraction rules with met1 to met3 capacitance raised by 10%. `make eco-kit-test` shows a met2 wire at 1.1000 times its capacitance and a met4 wire at 1.0000 in every corner, and stops on rules that lack a layer; CI runs it.
@@ -51,13 +52,15 @@ Closed:
 - Mutants: of the three that survive, 2 and 28 were shown equivalent by reasoning backed by exhaustive or model checks in a side run, and 100 by reasoning (the address it loads is the one already held in the cycle it is used).
 
 Open:
-- Run R2 (`make gds` in a fresh clone of d55a48d at 12 threads, build folder under /var/cache) has run from synthesis through the routed repair and was in its mending stage at this writing (runs/README.rst, section 29). Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min (0 violations, 382 antenna nets). Setup after the repair on global routes is -0.374 ns at ss on the in_valid path into the degamma clock gates (R1: -0.204 ns). The routed repair took 1 h 15 min (0 violations after its route, 97 antenna nets); read as extracted by the mending stage it has -1.700 ns of setup with 22 slew misses, and the mending stage's own repair reached -0.016 ns (u_gain_update.base[2]) before its route. Its remaining stages, sign-off, own checks and hand-off views have not run.
+- R2, the layout of the mended RTL, is not signed off (runs/README.rst, sections 29 and 30). Its sign-off fails on setup (-0.048 ns at ss, one endpoint) and on slew and capacitance at ss and tt in both modes on u_registers.efficiency_pending[1019], whose wire the last mends rerouted when they put two diodes beside _90783_/A2: that stage repairs before its route and does not read the rerouted wire again. Its pix_clk skew is 0.621 ns at ss (target 0.6 ns), set by two useful-skew buffers on the clock of one degamma gate clone (probe S1, without a reroute: 0.579 ns). Everything else that sign-off and the project's checks judge passes on R2: crossings (the scan swap), antenna, DRC, LVS, hold (+0.019 ns at ff), gatesim 24 of 24, insertion delay 3.409 ns, SRAM pin slew 0.430 ns at ss, hold buffers 0.27%, four-state reset, scan flush through all 8 chains, floorplan. Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min, routed repair 1 h 15 min, mending stage 1 h 9 min, diode fix 24 min, third round 1 h 6 min, last mends 28 min, final stage and GDS 7 min 30 s.
+- The scan stitching (scan_chains.tcl) keeps a synchronizer's first stage off a chain's end but not off the place before the lockup latch; the last-mend stage swaps it on the routed block (R2: u_reg_bridge.u_acknowledge_sync.stage1_reg with u_reg_bridge.reg_read_data[2]_reg). The stitching itself is unchanged, since a change there would rebuild R2 from the clock tree.
+- At gate level the stress run takes about 1,200 s on the final netlist (gatesim on R2's mending-stage database), so gatesim on a whole sign-off takes about 35 minutes at 12 jobs.
 - The twelve bench runs took 71 s together with the new cases (signoff's own note, on a machine that also ran the rebuild), against the 40 s aim; the bench before them took 44 s there. The stress run alone is about 746,000 cycles, of which the 4,223-line frame is 271,000; getting under 40 s would mean reading back a sample of the map words, fewer sweep points or shorter frames after a broken one.
 - The floorplan check does not read the placer's soft keep-outs in the DEF's BLOCKAGES section, and does not check at global placement that every register is a scan flop.
 - R1, the rebuild of the RTL before d55a48d, reached GDS earlier; its sign-off was stopped before it finished and was not recorded, and its folder and logs were lost when the machine was replaced (runs/README.rst, section 29).
 - The kit-update ECO (mk/eco.mk, flow/udcc/eco_*.tcl, signoff/udcc_eco.toml) waits for R2. Its scripts were tried on H1k (trials E1 to E7, runs/README.rst, sections 28 and 29) and on R1's replacement, where the first repair round left setup misses on the regamma rank; it has had no final stage, sign-off or hand-off views. Its scripts stay as they are in the tree, outside CI except for the kit-update test and the change count's failing case.
 - `make signoff` now runs the ECO after the frozen block, and `make handoff` writes both designs' views; neither has run end to end.
-- The margins are thin: setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns. The skew step of the first round does not bound how late the registers behind a delayed clock gate come.
+- The margins are thin: on H1k setup +0.047 ns at ss, hold +0.009 ns at ff, clock skew 0.593 ns against 0.6 ns; on R2 the skew passes the limit. The skew step of the first round bounds a gate's delay by its registers' launch slack, not by the tree's earliest sink.
 - The mending step treats an antenna diode's pin as a load: on H1k it put a buffer halfway on net3188 for 64 pins that are all diodes (section 27).
 - Size: the block has more than twice the planned cells; `KNOTS` = 33 is kept because 17 misses the accuracy bound (doc/plan.rst, section 12).
 - The detailed router on the kept wires can leave opens that its own count does not show (H1e's trunk). The repair routes the five non-default-rule nets anew; on H1k the own clock check finds every clock net whole and sign-off's LVS passes.
@@ -73,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, `signoff run signoff/udcc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supply pins), the floorplan check on the global placement and on faulty copies of it, `signoff run signoff/udcc.toml --early` on the global placement, the failing cases of the project's own checks, the four-state reset simulation of the synthesized netlist, the kit-update script's test and the ECO change count's failing case.
 
-`make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out. The nets that its route leaves breaking an antenna rule go to the mending stage; ANTENNA_ROUNDS now sets only the ECO repair's rounds. `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, then builds the ECO in `build/udcc_eco` (`make eco-swap`, `eco-repair`, `eco-mend`, `eco-final`, `eco-gds`) and runs `signoff run signoff/udcc_eco.toml --record` with the ECO's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff` and `build/udcc_eco/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database, and `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
+`make route-repair` extracts the routed block in a session of its own (flow/udcc/route_extract.tcl) and then runs the routed repair (flow/udcc/route_repair.tcl); ROUTE_REPAIR_TIMING=0 leaves its timing repair out. The nets that its route leaves breaking an antenna rule go to the mending stage; ANTENNA_ROUNDS now sets only the ECO repair's rounds. `make signoff` builds the block to GDS, runs `signoff run signoff/udcc.toml --record` (with `-j` from SIGNOFF_JOBS if set) and the project's own checks, then builds the ECO in `build/udcc_eco` (`make eco-swap`, `eco-repair`, `eco-mend`, `eco-final`, `eco-gds`) and runs `signoff run signoff/udcc_eco.toml --record` with the ECO's own checks, and fails if any of them does. `make handoff` writes the hand-off views under `build/udcc/handoff` and `build/udcc_eco/handoff`. `make mend` (stage 6_4_mend) extracts the first round's database and mends, by flow/udcc/mend.tcl, what its own changes and reroute left; `make antenna-fix` (6_5_antenna, flow/udcc/antenna_fix.tcl) puts diodes beside the last pins that break an antenna rule; `make mend-again` (6_6_mend) runs the extraction and mend.tcl again on the diode fix's database; `make last-mend` (6_7_last, flow/udcc/last_mend.tcl) extracts that database and, in one edit and route, moves a synchronizer's first stage that the stitching left before the lockup latch one place up the chain, puts diodes beside the last pins that break an antenna rule (a buffer beside any that still break one after the route, with a second route), and mends slew, capacitance and setup; `make final` takes that one. Each stage (`make synth`, `floorplan`, `place-global`, `place`, `cts`, `global-route`, `grt-repair`, `detail-route`, `route-repair`, `mend`, `antenna-fix`, `mend-again`, `last-mend`, `final`, `gds`) saves a database under `build/udcc/` and reruns only when its inputs' content changes.
 
 ## Contents
 
