@@ -324,6 +324,86 @@ proc mend_routed_limits {block corner margin buffer_cell} {
     return [expr {$sized + $buffered}]
 }
 
+# Clock arrivals of the pixel tree, counted from the clock source and with
+# the constraints' late OCV derate (1.05 on cells and nets, the only one on
+# the clock path) taken out, as the clock tree's targets are judged
+# (check_clock_tree.tcl removes the derates).  In ns.
+set clock_late_derate 1.05
+
+proc clock_source_arrival {} {
+    set source [sta::find_pin [get_full_name [lindex [get_property [get_clocks pix_clk] sources] 0]]]
+    return [expr {min([get_property $source arrival_max_rise], [get_property $source arrival_max_fall])}]
+}
+
+proc clock_pin_arrival {pin origin} {
+    global clock_late_derate
+    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    return [expr {($arrival - $origin) / $clock_late_derate}]
+}
+
+# The earliest and latest arrival over the pixel clock's register and
+# macro clock pins
+proc clock_sink_span {} {
+    set origin [clock_source_arrival]
+    set earliest 1e30
+    set latest -1e30
+    foreach pin [all_registers -clock [get_clocks pix_clk] -clock_pins] {
+        set arrival [clock_pin_arrival $pin $origin]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    if {$earliest > $latest} {
+        utl::error FLW 422 "pix_clk reaches no register clock pin"
+    }
+    return [list $earliest $latest]
+}
+
+# The clock pins behind a clock gate, through the buffers on its GCLK net
+proc gate_clock_pins {gate} {
+    set pins {}
+    foreach sink [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"] {
+        set cell [get_cells -of_objects $sink]
+        if {[string match *buf* [get_property $cell ref_name]]} {
+            set out [get_pins -of_objects $cell -filter "direction == output"]
+            foreach leaf [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+                lappend pins $leaf
+            }
+        } else {
+            lappend pins $sink
+        }
+    }
+    return $pins
+}
+
+proc gate_latest_arrival {gate origin} {
+    set late -1e30
+    foreach pin [gate_clock_pins $gate] {
+        set late [expr {max($late, [clock_pin_arrival $pin $origin])}]
+    }
+    return $late
+}
+
+# Puts a gate's CLK pin back on the net it was taken from, and removes the
+# buffer that drove it and that buffer's net
+proc undo_gate_clock_buffer {gate tip} {
+    set pin [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]
+    set inner [$pin getNet]
+    set buffer ""
+    foreach term [$inner getITerms] {
+        if {[$term isOutputSignal]} {
+            set buffer [$term getInst]
+        }
+    }
+    if {$buffer eq ""} {
+        utl::error FLW 423 "no buffer drives the CLK pin of [get_full_name $gate]"
+    }
+    $pin disconnect
+    $pin connect $tip
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+    sta::find_timing_cmd 1
+}
+
 # Useful skew for the clock gates whose enable misses setup.  The enable
 # load_r1 comes from the input ports in_valid and in_frame_start, 8.1 ns
 # after the mean clock arrival, and reaches the clones of the degamma
@@ -336,16 +416,32 @@ proc mend_routed_limits {block corner margin buffer_cell} {
 # beyond the buffer's estimated delay; hold is repaired afterwards.  A probe on
 # H1f's routed database (one clkbuf_2 on each of the 55 gates under 0.05
 # ns) took the worst gate path from -0.210 to -0.057 ns and the worst hold
-# at ff from +0.084 to +0.045 ns.  Returns the number of buffers.
-proc skew_late_gates {block target cell delay_estimate max_buffers spare} {
+# at ff from +0.084 to +0.045 ns.
+# The delayed registers become the tree's latest sinks, so a buffer is
+# kept only while the latest register behind the gate, measured after the
+# insertion, stays under the ceiling (ns from the clock source, OCV derate
+# taken out); a gate whose latest register is already within the
+# estimated delay of it is left alone.  On R2, which had no ceiling, two
+# buffers on one degamma gate clone took the tree's skew to 0.621 ns at ss
+# against the specification's 0.6 ns.  Returns the number of buffers.
+proc skew_late_gates {block target cell delay_estimate max_buffers spare ceiling} {
+    set origin [clock_source_arrival]
     set inserted 0
     set gates 0
+    set refused 0
     foreach gate_pin [get_pins -quiet -hierarchical */GATE] {
         set gate [get_cells -of_objects $gate_pin]
         if {![string match *sdlclkp* [get_property $gate ref_name]]} continue
         for {set round 0} {$round < $max_buffers} {incr round} {
             set slack [get_property $gate_pin slack_max]
             if {$slack >= $target} break
+            set late [gate_latest_arrival $gate $origin]
+            if {$late + $delay_estimate > $ceiling} {
+                utl::info FLW 424 [format "%s keeps its clock: its latest register at %.3f ns, ceiling %.3f ns" \
+                    [get_full_name $gate] $late $ceiling]
+                incr refused
+                break
+            }
             set gclk [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
             set launch 1e9
             foreach clock_pin [get_pins -quiet -of_objects $gclk -filter "direction == input"] {
@@ -359,21 +455,32 @@ proc skew_late_gates {block target cell delay_estimate max_buffers spare} {
             }
             set clk [get_pins [get_full_name $gate]/CLK]
             set before [get_property $clk arrival_max_rise]
+            set tip [[sta::sta_to_db_pin $clk] getNet]
             insert_buffer -load_pins $clk -buffer_cell $cell -location [pin_location $block [get_full_name $clk]] \
                 -buffer_name skew_buffer_$inserted -net_name skew_net_$inserted
+            set after [gate_latest_arrival $gate $origin]
+            if {$after > $ceiling} {
+                undo_gate_clock_buffer $gate $tip
+                utl::info FLW 424 [format "%s keeps its clock: with a buffer its latest register comes at %.3f ns, ceiling %.3f ns" \
+                    [get_full_name $gate] $after $ceiling]
+                incr refused
+                break
+            }
             set delay [expr {[get_property $clk arrival_max_rise] - $before}]
             if {$round == 0} { incr gates }
             incr inserted
-            utl::info FLW 420 [format "%s clock delayed %.3f ns (GATE slack was %.3f ns, launch slack %.3f ns)" \
-                [get_full_name $gate] $delay $slack $launch]
+            utl::info FLW 420 [format "%s clock delayed %.3f ns (GATE slack was %.3f ns, launch slack %.3f ns, latest register %.3f ns)" \
+                [get_full_name $gate] $delay $slack $launch $after]
         }
     }
     # The timer's incremental update after the insertions left a stale
     # worst slack of -9.102 ns on a diode pin in a probe on H1f's database
     # (-0.145 ns after a full update), so timing is found again in full
     sta::find_timing_cmd 1
-    utl::info FLW 421 [format "useful skew: %d clock buffers on %d clock gates; worst setup slack %.3f ns, hold slack %.3f ns" \
-        $inserted $gates [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    lassign [clock_sink_span] earliest latest
+    utl::info FLW 421 [format "useful skew: %d clock buffers on %d clock gates, %d refused at the ceiling; worst setup slack %.3f ns, hold slack %.3f ns; pix_clk sinks from %.3f to %.3f ns (skew %.3f ns)" \
+        $inserted $gates $refused [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+        $earliest $latest [expr {$latest - $earliest}]]
     return $inserted
 }
 

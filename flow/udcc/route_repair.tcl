@@ -7,6 +7,12 @@ source flow/udcc/setup.tcl
 source flow/udcc/repair.tcl
 set_thread_count $thread_count
 
+# The specification's pixel clock tree bounds at ss (ns), and the margin
+# that the useful skew leaves inside them
+set clock_skew_bound      0.6
+set clock_insertion_bound 3.5
+set clock_bound_margin    0.08
+
 read_kit_views
 read_db $build_dir/6_2_route.odb
 
@@ -113,7 +119,15 @@ if {$setup_slack < $setup_route_target || $hold_slack < $hold_route_target || $s
         }
         if {$setup_slack < $setup_route_target} {
             set_case_analysis 0 [get_ports scan_enable]
-            skew_late_gates $block $setup_route_target $route_skew_cell $route_skew_delay $route_skew_buffers $route_skew_spare
+            # The useful skew stays inside the specification's pixel tree
+            # bounds (skew 0.6 ns, insertion 3.5 ns at ss, as
+            # check_clock_tree.tcl judges them) less a margin for the
+            # rounds that follow, which reroute the clock nets
+            lassign [clock_sink_span] earliest latest
+            set skew_ceiling [expr {min($earliest + $clock_skew_bound, $clock_insertion_bound) - $clock_bound_margin}]
+            utl::info FLW 403 [format "pix_clk sinks from %.3f to %.3f ns before the useful skew; its ceiling %.3f ns" \
+                $earliest $latest $skew_ceiling]
+            skew_late_gates $block $setup_route_target $route_skew_cell $route_skew_delay $route_skew_buffers $route_skew_spare $skew_ceiling
             repair_timing -setup -setup_margin $setup_route_target -repair_tns $route_repair_tns -skip_last_gasp
             unset_case_analysis [get_ports scan_enable]
         }
