@@ -37,6 +37,10 @@ export BUILD_DIR SDC_FILE FLOW_HOME PDK_ROOT RTL_FILES
 #                        what the second round's reroute broke
 #   6_7_last.odb         last mends: scan order at the lockup latch, last
 #                        pins that break an antenna rule
+#   6_8_close.odb        closing round, by mend.tcl on 6_7_last.odb: what
+#                        the last mends' route broke, and the clock skew
+#   6_9_close.odb        second closing round on 6_8_close.odb; a round
+#                        that finds nothing to mend saves its input as is
 #   6_final.odb          fill; netlist, parasitics per corner, GDS beside it
 # Each .odb has a .def beside it for the floorplan check and the picture.
 SYNTH_NETLIST  := $(BUILD_DIR)/1_synth.v
@@ -52,6 +56,12 @@ MEND_DB        := $(BUILD_DIR)/6_4_mend.odb
 ANTENNA_DB     := $(BUILD_DIR)/6_5_antenna.odb
 MEND2_DB       := $(BUILD_DIR)/6_6_mend.odb
 LAST_DB        := $(BUILD_DIR)/6_7_last.odb
+CLOSE_DB       := $(BUILD_DIR)/6_8_close.odb
+CLOSE2_DB      := $(BUILD_DIR)/6_9_close.odb
+# Setup target of the closing rounds' repair (ns): the nets that a round
+# makes have no wire in its own view, and on R2 the last mends' +0.052 ns
+# before their route read -0.048 ns at sign-off
+CLOSE_SETUP_TARGET := 0.1
 FINAL_DB       := $(BUILD_DIR)/6_final.odb
 FINAL_GDS      := $(BUILD_DIR)/6_final.gds
 LOG_DIR        := $(BUILD_DIR)/logs
@@ -62,7 +72,7 @@ SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_VIEWS      := $(BUILD_DIR)/kit/$(SRAM).lib $(BUILD_DIR)/kit/$(SRAM).lef
 
-.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again last-mend final gds signoff handoff handoff-views ci-flow early check-floorplan \
+.PHONY: all synth floorplan place-global place cts global-route grt-repair detail-route route-repair mend antenna-fix mend-again last-mend close close-again final gds signoff handoff handoff-views ci-flow early check-floorplan \
         check-floorplan-fails check-floorplan-global check-floorplan-global-fails picture picture-routed kit clean FORCE test test-model test-bench early-global
 
 all: place
@@ -122,8 +132,14 @@ $(STAMP_DIR)/mend_again.hash: FORCE $(ANTENNA_DB)
 $(STAMP_DIR)/last_mend.hash: FORCE $(MEND2_DB)
 	$(call content_stamp,$(MEND2_DB) flow/udcc/route_extract.tcl flow/udcc/last_mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
-$(STAMP_DIR)/final.hash: FORCE $(LAST_DB)
-	$(call content_stamp,$(LAST_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
+$(STAMP_DIR)/close.hash: FORCE $(LAST_DB)
+	$(call content_stamp,$(LAST_DB) flow/udcc/route_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE) $(CLOSE_SETUP_TARGET))
+
+$(STAMP_DIR)/close_again.hash: FORCE $(CLOSE_DB)
+	$(call content_stamp,$(CLOSE_DB) flow/udcc/route_extract.tcl flow/udcc/mend.tcl flow/udcc/repair.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE) $(CLOSE_SETUP_TARGET))
+
+$(STAMP_DIR)/final.hash: FORCE $(CLOSE2_DB)
+	$(call content_stamp,$(CLOSE2_DB) flow/udcc/finish.tcl $(FLOW_COMMON) $(SDC_FILE),$(SDC_FILE))
 
 $(STAMP_DIR)/gds.hash: FORCE $(FINAL_DB)
 	$(call content_stamp,$(FINAL_DB:.odb=.def) $(GDS_INPUTS) $(KLAYOUT_TEMPLATE),)
@@ -236,6 +252,20 @@ $(LAST_DB): $(STAMP_DIR)/last_mend.hash | $(KIT_VIEWS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	EXTRACT_FROM=6_6_mend EXTRACT_TO=6_7_last $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_7_last_extract.log
 	$(OPENROAD) -no_init -exit flow/udcc/last_mend.tcl 2>&1 | tee $(LOG_DIR)/6_7_last.log
+
+close: $(CLOSE_DB)
+
+$(CLOSE_DB): $(STAMP_DIR)/close.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	EXTRACT_FROM=6_7_last EXTRACT_TO=6_8_close $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_8_close_extract.log
+	MEND_FROM=6_7_last MEND_TO=6_8_close MEND_SETUP_TARGET=$(CLOSE_SETUP_TARGET) $(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_8_close.log
+
+close-again: $(CLOSE2_DB)
+
+$(CLOSE2_DB): $(STAMP_DIR)/close_again.hash | $(KIT_VIEWS)
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	EXTRACT_FROM=6_8_close EXTRACT_TO=6_9_close $(OPENROAD) -no_init -exit flow/udcc/route_extract.tcl 2>&1 | tee $(LOG_DIR)/6_9_close_extract.log
+	MEND_FROM=6_8_close MEND_TO=6_9_close MEND_SETUP_TARGET=$(CLOSE_SETUP_TARGET) $(OPENROAD) -no_init -exit flow/udcc/mend.tcl 2>&1 | tee $(LOG_DIR)/6_9_close.log
 
 final: $(FINAL_DB)
 

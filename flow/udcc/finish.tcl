@@ -7,7 +7,7 @@ source flow/udcc/setup.tcl
 set_thread_count $thread_count
 
 read_kit_views
-read_db $build_dir/6_7_last.odb
+read_db $build_dir/6_9_close.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_layer_settings

@@ -30,9 +30,18 @@ set_thread_count $thread_count
 # of 0.2475 um2 on its input, four times the SRAM input's 0.06
 set mend_antenna_buffer sky130_fd_sc_hd__buf_4
 # Setup and hold are repaired here only where this round's changes break
-# them (the first round's targets are 0.05 and 0.02 ns)
-set mend_setup_target 0.0
+# them (the first round's targets are 0.05 and 0.02 ns).  The closing
+# rounds after the last mends (6_8_close, 6_9_close) repair setup to
+# MEND_SETUP_TARGET: the nets that a round makes have no wire in its own
+# view, and on R2 the last mends' +0.052 ns before their route read
+# -0.048 ns at sign-off.
+set mend_setup_target [expr {[info exists ::env(MEND_SETUP_TARGET)] ? $::env(MEND_SETUP_TARGET) : 0.0}]
 set mend_hold_target  0.0
+# The specification's pixel clock skew bound at ss (ns), as
+# check_clock_tree.tcl judges it, and the margin inside it that a round
+# keeps for its own reroute of the clock nets
+set mend_skew_bound  0.6
+set mend_skew_margin 0.03
 # Rounds of antenna buffers after the first route, each with a route
 set mend_antenna_rounds 2
 
@@ -114,6 +123,65 @@ proc buffer_antenna_pins {block violations cell round} {
     return $inserted
 }
 
+# Takes useful-skew buffers (skew_buffer_*, route_repair.tcl) off the
+# clock gates whose registers come later than the earliest pix_clk sink
+# plus bound, the buffer nearest the gate's CLK pin first, until the
+# gate's latest register is within it or no such buffer is left.  The
+# gate's enable then loses the buffer's delay, which the setup repair
+# that follows sees.  On R2 two such buffers on one degamma gate clone
+# held the tree's latest sinks, 0.621 ns after its earliest.  Returns the
+# number of buffers removed.
+proc trim_clock_skew {block bound} {
+    set origin [clock_source_arrival]
+    lassign [clock_sink_span] earliest latest
+    utl::info FLW 444 [format "pix_clk sinks from %.3f to %.3f ns (skew %.3f ns, bound %.3f ns)" \
+        $earliest $latest [expr {$latest - $earliest}] $bound]
+    if {$latest - $earliest <= $bound} {
+        return 0
+    }
+    set ceiling [expr {$earliest + $bound}]
+    set removed 0
+    foreach gate_pin [get_pins -quiet -hierarchical */GATE] {
+        set gate [get_cells -of_objects $gate_pin]
+        if {![string match *sdlclkp* [get_property $gate ref_name]]} continue
+        while {1} {
+            set late [gate_latest_arrival $gate $origin]
+            if {$late <= $ceiling} break
+            set clk [sta::sta_to_db_pin [get_pins [get_full_name $gate]/CLK]]
+            set inner [$clk getNet]
+            set buffer ""
+            foreach term [$inner getITerms] {
+                if {[$term isOutputSignal] && [string match skew_buffer_* [[$term getInst] getName]]} {
+                    set buffer [$term getInst]
+                }
+            }
+            if {$buffer eq ""} break
+            set feed [[$buffer findITerm A] getNet]
+            set loads 0
+            foreach term [$inner getITerms] {
+                if {[$term isInputSignal]} { incr loads }
+            }
+            if {$loads != 1 || $feed eq "NULL"} {
+                utl::warn FLW 445 "[$buffer getName] drives more than the CLK pin of [get_full_name $gate] and stays"
+                break
+            }
+            set name [$buffer getName]
+            $clk disconnect
+            $clk connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $inner
+            sta::find_timing_cmd 1
+            incr removed
+            utl::info FLW 446 [format "%s taken off the clock of %s: its latest register from %.3f to %.3f ns, GATE slack %.3f ns" \
+                $name [get_full_name $gate] $late [gate_latest_arrival $gate $origin] [get_property $gate_pin slack_max]]
+        }
+    }
+    lassign [clock_sink_span] earliest latest
+    utl::info FLW 447 [format "%d useful-skew buffers removed: pix_clk sinks from %.3f to %.3f ns (skew %.3f ns)" \
+        $removed $earliest $latest [expr {$latest - $earliest}]]
+    return $removed
+}
+
 # SRAM address and mask pins whose slew passes limit, grouped by net and
 # macro
 proc slow_sram_pins {limit} {
@@ -167,19 +235,41 @@ set violations [antenna_violations $build_dir/reports/${mend_to}_antennas_before
 utl::info FLW 436 "[dict size $violations] nets break an antenna rule on the first round's wires"
 
 set block [ord::get_db_block]
+lassign [clock_sink_span] earliest latest
+set skew [expr {$latest - $earliest}]
+set sram_pin_slew_limit 0.5
+set sram_pin_margin_limit [expr {$sram_pin_slew_limit * (1.0 - $route_limit_margin / 100.0)}]
+
+# A round that finds nothing to mend saves the database unchanged: setup
+# at or above 0 with scan enable at 0, hold at or above 0 with it free,
+# no slew or capacitance miss, no antenna violation, pixel clock skew
+# within the bound less the margin, and no SRAM address or mask pin over
+# the SRAM slew aim below
+set clean [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [sta::max_slew_violation_count] == 0 \
+    && [sta::max_capacitance_violation_count] == 0 && [dict size $violations] == 0 \
+    && $skew <= $mend_skew_bound - $mend_skew_margin && [dict size [slow_sram_pins $sram_pin_margin_limit]] == 0}]
+if {$clean} {
+    utl::info FLW 448 [format "%s as extracted meets setup, hold, the limits, the antenna rules and the clock skew bound (%.3f ns): saved unchanged as %s" \
+        $mend_from $skew $mend_to]
+    save_stage $mend_to
+} else {
+
 set before [master_by_instance $block]
 set pins_before [routed_net_pins $block]
 global_route -start_incremental
 
+# Useful skew beyond the pixel clock skew bound comes off first, so that
+# the setup repair below sees the gates' enables without it
+set trimmed [trim_clock_skew $block [expr {$mend_skew_bound - $mend_skew_margin}]]
+
 # The SRAM's view limits its address and mask pins to 0.04 ns, which the
 # run-time copy drops, so the flow holds them only to the SDC's 1.5 ns and
 # H1k reached 1.316 ns at ss.  This round holds them to 0.5 ns, the view's
-# limit for its other inputs, within the limit margin.
-set sram_pin_slew_limit 0.5
+# limit for its other inputs, within the limit margin (set above).
 set sram_pin_buffer     sky130_fd_sc_hd__buf_4
-set slow_pins [slow_sram_pins [expr {$sram_pin_slew_limit * (1.0 - $route_limit_margin / 100.0)}]]
+set slow_pins [slow_sram_pins $sram_pin_margin_limit]
 set sram_buffers [buffer_sram_pins $block $slow_pins $sram_pin_buffer]
-utl::info FLW 443 "[dict size $slow_pins] groups of SRAM address and mask pins over [expr {$sram_pin_slew_limit * (1.0 - $route_limit_margin / 100.0)}] ns at ss, $sram_buffers buffers"
+utl::info FLW 443 "[dict size $slow_pins] groups of SRAM address and mask pins over $sram_pin_margin_limit ns at ss, $sram_buffers buffers"
 sta::find_timing_cmd 1
 
 # Slew and capacitance by the first round's rules, on the extracted wires
@@ -222,7 +312,7 @@ utl::info FLW 439 [format "after the changes (their new nets without wires): wor
 set changed [place_changed_cells $block $before]
 set destroyed [destroy_touched_wires $block $changed $pins_before]
 global_route -end_incremental -allow_congestion
-utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the limit mending, $sram_buffers beside SRAM pins, $antenna_buffers antenna buffers), $destroyed wires destroyed for the reroute"
+utl::info FLW 437 "[llength $changed] instances added or resized ($mended by the limit mending, $sram_buffers beside SRAM pins, $antenna_buffers antenna buffers), $trimmed useful-skew buffers removed, $destroyed wires destroyed for the reroute"
 
 utl::info FLW 408 "[destroy_rule_wires $block] wires of nets with a non-default rule destroyed for the reroute"
 detailed_route \
@@ -258,3 +348,4 @@ for {set round 1} {$round <= $mend_antenna_rounds} {incr round} {
     save_stage $mend_to
 }
 check_antennas -report_file $build_dir/reports/${mend_to}_antennas.rpt
+}
