@@ -4,7 +4,7 @@ Chimneyswift-UDCC is the under-display camera color compensator of an OLED displ
 
 ![routed layout](runs/udcc_routed.png)
 
-The picture is the routed block of run R2 (runs/README.rst, section 30), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches about 3.4 mm east of the core's west edge; the band's eastern 0.9 mm holds little more than grid straps.
+The picture is the routed block of run R3 (runs/README.rst, section 31), drawn by scripts/layout_picture.py as `make picture-routed` draws it: met3 in grey and met4 in brown over the ten macros, gain macros in the two west columns and stress macros in the three east columns, with the logic in the central band. The logic reaches about 3.4 mm east of the core's west edge; the band's eastern 0.9 mm holds little more than grid straps.
 
 ## Targets and measured results
 
