@@ -8,7 +8,7 @@ The picture is the routed block of run R3 (runs/README.rst, section 31), drawn b
 
 ## Targets and measured results
 
-The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. Commit d55a48d mends three RTL faults that directed bench cases found (Status), so H1k is the layout of the RTL before them and is no longer the block to hand over. Run R2 rebuilds the mended RTL by `make` from a clean checkout (the stages to the third repair round at commit d55a48d, the last mends, final stage and GDS at commit 020ab9b; runs/README.rst, sections 29 and 30). Its whole sign-off, `signoff run signoff/udcc.toml -D results=build/r2 --record -j 12` at commit 020ab9b, read SIGNOFF FAIL in about 5,460 s: setup -0.048 ns at ss on one endpoint (lane 0, value_r7 into the regamma triple_r8), and slew and capacitance misses on the one net to which the last mends gave antenna diodes (u_registers.efficiency_pending[1019]: 238.8 fF on its flop's Q against 102.5 fF, 3.494 ns at _90783_/A2, at ss). Its other 27 checks that apply pass, crossings and antenna among them (runs/signoff_r2_full.txt). The project's clock check reads 0.621 ns of pix_clk skew at ss against 0.6 ns. R2 is therefore not signed off: its misses stood in signoff/pending until R3 passed them, runs/signoff.csv holds R2's recorded figures, and the table below stays H1k's (its figures are in runs/signoff_h1k_full.txt). The kit-update ECO waits for a signed-off layout of the mended RTL. R3, a rebuild of the same RTL by `make gds` at commit 59085bc with the useful-skew ceiling of commit a8267f8 and the closing rounds of commit 59085bc, reached GDS; the project's own checks pass on it (pix_clk skew 0.504 ns and insertion 3.273 ns at ss). Its whole sign-off, `signoff run signoff/udcc.toml -D results=build/r3 --record -j 12` from commit 929e60e, was run with R2's rows still in signoff/pending, and fails slack and electrical on those rows alone ("nothing fails under the pending row"). Its timing reports read setup +0.004 ns at ss and hold +0.049 ns at ff (runs/README.rst, section 31; runs/signoff_r3_full.txt). signoff/pending is now empty. R3 is not signed off until a whole sign-off with the empty file reads SIGNOFF PASS.
+The targets are those of the block implementation specification, Targets. RTL freeze is declared at commit 2b7d071 (doc/plan.rst, section 13, which lists the two changes since). The block is signed off on run H1k: `signoff run signoff/udcc.toml -D results=build/h1k --record -j 12` at commit a7e0245 read SIGNOFF PASS, with all 29 checks that apply passing in both modes (func, shift) at the three corners, with extracted parasitics, in 6,305 s (runs/signoff_h1k_full.txt). Unless the row says otherwise, figures come from that run. H1 is G1's netlist (same RTL and synthesis) built by the stage scripts from the floorplan to detailed routing on the present core and clock tree; H1k is H1's route through the routed repair of commit 711165f (stage 6_3_route_repair, run H1h), the second repair round (6_4_mend, run H1i), the diode fix (6_5_antenna, run H1j) and the third repair round (6_6_mend), then the final stage and GDS, each stage by its script (runs/README.rst, sections 24 to 27). H1h and H1j were signed off whole before it and failed (runs/signoff_h1h_full.txt, runs/signoff_h1j_full.txt). Paths through the SRAMs are timed on their typical-only Liberty view, so those figures, power and IR drop are estimates. Commit d55a48d mends three RTL faults that directed bench cases found (Status), so H1k is the layout of the RTL before them and is no longer the block to hand over. Run R2 rebuilds the mended RTL by `make` from a clean checkout (the stages to the third repair round at commit d55a48d, the last mends, final stage and GDS at commit 020ab9b; runs/README.rst, sections 29 and 30). Its whole sign-off, `signoff run signoff/udcc.toml -D results=build/r2 --record -j 12` at commit 020ab9b, read SIGNOFF FAIL in about 5,460 s: setup -0.048 ns at ss on one endpoint (lane 0, value_r7 into the regamma triple_r8), and slew and capacitance misses on the one net to which the last mends gave antenna diodes (u_registers.efficiency_pending[1019]: 238.8 fF on its flop's Q against 102.5 fF, 3.494 ns at _90783_/A2, at ss). Its other 27 checks that apply pass, crossings and antenna among them (runs/signoff_r2_full.txt). The project's clock check reads 0.621 ns of pix_clk skew at ss against 0.6 ns. R2 is therefore not signed off: its misses stood in signoff/pending until R3 passed them, and the table below stays H1k's (its figures are in runs/signoff_h1k_full.txt). The kit-update ECO waits for a signed-off layout of the mended RTL. R3, a rebuild of the same RTL by `make gds` at commit 59085bc with the useful-skew ceiling of commit a8267f8 and the closing rounds of commit 59085bc, reached GDS; the project's own checks pass on it (pix_clk skew 0.504 ns and insertion 3.273 ns at ss). Its whole sign-off, `signoff run signoff/udcc.toml -D results=build/r3 --record -j 12` from commit 929e60e, was run with R2's rows still in signoff/pending, and fails slack and electrical on those rows alone ("nothing fails under the pending row"). Its other 27 checks that apply pass, DRC, LVS, routing, antenna, crossings and gatesim (24 of 24) among them, and it recorded setup +0.004 ns at ss, hold +0.049 ns at ff and 131.5 mW (estimate) in runs/signoff.csv, which now holds R3's figures (runs/README.rst, section 31; runs/signoff_r3_full.txt). signoff/pending is now empty. R3 is not signed off until a whole sign-off with the empty file reads SIGNOFF PASS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Closed:
 
 Open:
 - R2, the first layout of the mended RTL, is not signed off, and its folder was lost with the machine (runs/README.rst, sections 29 and 30). Its sign-off fails on setup (-0.048 ns at ss, one endpoint) and on slew and capacitance at ss and tt in both modes on u_registers.efficiency_pending[1019], whose wire the last mends rerouted when they put two diodes beside _90783_/A2: that stage repairs before its route and does not read the rerouted wire again. Its pix_clk skew is 0.621 ns at ss (target 0.6 ns), set by two useful-skew buffers on the clock of one degamma gate clone (probe S1, without a reroute: 0.579 ns). Everything else that sign-off and the project's checks judge passes on R2: crossings (the scan swap), antenna, DRC, LVS, hold (+0.019 ns at ff), gatesim 24 of 24, insertion delay 3.409 ns, SRAM pin slew 0.430 ns at ss, hold buffers 0.27%, four-state reset, scan flush through all 8 chains, floorplan. Stage times: synthesis 4 min 35 s, floorplan 39 s, global placement 2 min 34 s, placement 7 min 15 s, clock tree 11 min 17 s, global route 8 min 49 s, repair on global routes 13 min 18 s, detailed route 1 h 56 min, routed repair 1 h 15 min, mending stage 1 h 9 min, diode fix 24 min, third round 1 h 6 min, last mends 28 min, final stage and GDS 7 min 30 s.
-- R3 (runs/README.rst, section 31), the rebuild of the mended RTL from a clean checkout at commit 59085bc, reached GDS. Its routed repair kept the pix_clk sinks within 0.484 ns: 36 useful-skew buffers, and 2 gates refused at the ceiling of 3.283 ns. Both closing rounds found nothing to mend: setup +0.004 ns, no slew, capacitance or antenna miss. The project's own checks all pass on R3. Its sign-off from commit 929e60e failed only on R2's stale pending rows, now removed. Its other checks pass, as far as they had finished when this was written. A whole sign-off with the empty pending file is what remains, about 1.5 h at 12 jobs. R3's global route read -1.235 ns where R2's read -1.035 ns on the same inputs and thread count, so the stages after the clock tree do not repeat R2 exactly.
+- R3 (runs/README.rst, section 31), the rebuild of the mended RTL from a clean checkout at commit 59085bc, reached GDS. Its routed repair kept the pix_clk sinks within 0.484 ns: 36 useful-skew buffers, and 2 gates refused at the ceiling of 3.283 ns. Both closing rounds found nothing to mend: setup +0.004 ns, no slew, capacitance or antenna miss. The project's own checks all pass on R3. Its sign-off from commit 929e60e failed only on R2's stale pending rows, now removed. Its other 27 checks that apply pass. A whole sign-off with the empty pending file is what remains, about 1.5 h at 12 jobs. R3's global route read -1.235 ns where R2's read -1.035 ns on the same inputs and thread count, so the stages after the clock tree do not repeat R2 exactly.
 - The scan stitching (scan_chains.tcl) keeps a synchronizer's first stage off a chain's end but not off the place before the lockup latch; the last-mend stage swaps it on the routed block (R2: u_reg_bridge.u_acknowledge_sync.stage1_reg with u_reg_bridge.reg_read_data[2]_reg). The stitching itself is unchanged, since a change there would rebuild R2 from the clock tree.
 - At gate level the stress run takes about 1,200 s on the final netlist (gatesim on R2's mending-stage database), so gatesim on a whole sign-off takes about 35 minutes at 12 jobs.
 - The twelve bench runs took 71 s together with the new cases (signoff's own note, on a machine that also ran the rebuild), against the 40 s aim; the bench before them took 44 s there. The stress run alone is about 746,000 cycles, of which the 4,223-line frame is 271,000; getting under 40 s would mean reading back a sample of the map words, fewer sweep points or shorter frames after a broken one.
