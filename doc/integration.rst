@@ -248,7 +248,9 @@ that shifting never writes a map, and the reset synchronizers are bypassed
 ``scan_in[i]`` to ``scan_out[i]`` with 1,800 scan flops each. Chain 0 starts
 with the ``reg_clk`` registers and passes into the ``pix_clk`` registers
 through a lockup latch clocked by ``reg_clk`` (plan, section 9). In the
-functional mode both pins must be held at 0.
+functional mode both pins must be held at 0. The order of ``scan_enable``,
+``test_mode`` and the reset pins that leaves test mode with the maps unchanged
+is given in the interface specification, section 12.
 
 5. Port budgets
 ===============

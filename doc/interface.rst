@@ -724,3 +724,11 @@ writes a map, and both reset synchronizers are bypassed. With ``scan_enable``
 = 1 every clock gate is open. All flops are mux-D scan flops in eight chains
 from ``scan_in[i]`` to ``scan_out[i]``. Until the chains are stitched in the
 layout, ``scan_out`` is driven 0.
+
+Test mode is left with the maps unchanged as follows. ``scan_enable`` is set to
+0, and both reset pins are pulled low at least two edges of each clock before
+``test_mode`` falls. They are held low for at least the minimum assertion of
+section 4.2 after it. The reset synchronizers sample their pins in test mode
+as well, so the logic then stays in reset across the change. If ``test_mode``
+falls first, the logic runs for two edges of each clock from the state that
+test mode left, and those edges can write map words.
