@@ -514,13 +514,8 @@ The plan, section 10.1, gives the base count of the signed-off block.
 The README, section Status, gives the current status. At this writing it
 lists these items as open:
 
-- The RTL changed after the signed-off layout H1k to mend three faults, so
-  the block to hand over is the rebuild of the mended RTL by ``make``. That
-  rebuild (R2) has reached GDS, and its whole sign-off fails on 0.048 ns of
-  setup at one endpoint and on slew and capacitance on one net; its clock
-  skew is 0.621 ns against 0.6 ns. It has no hand-off views yet.
-- The kit-update ECO waits for that rebuild. Its scripts were tried on
-  earlier layouts, and it has had no final stage, sign-off or hand-off
-  views.
+- The kit-update ECO has not run on the signed-off block R3. Its scripts
+  were tried on earlier layouts, and it has had no final stage, sign-off or
+  hand-off views.
 - The timing margins are thin: setup at the slow corner, hold at the fast
   corner, and ``pix_clk`` skew against its limit (section 4.1).

@@ -658,43 +658,44 @@ fill stage removes and places again. An instance counts as changed when it
 is added, removed, resized, moved or reconnected. The replaced banned
 instances and the cells split from them are counted apart.
 
-The table below gives the count on the signed-off block H1k (its final
-DEF, read by the ECO's own change count).
+The table below gives the count on the signed-off block R3 (its final
+DEF, read by the ECO's own change count and banned-cell check).
 
 =======================================  ============
-Figure                                   H1k
+Figure                                   R3
 =======================================  ============
-standard-cell instances                  113,339
-banned instances                         6,675
-of which buf_16                          3,245
-of which clkbuf_16                       1,383
+standard-cell instances                  114,791
+banned instances                         6,883
+of which buf_16                          3,299
+of which clkbuf_16                       1,537
 of which mux4 (all drives)               1,944
 of which xor3 and xnor3                  103
-8% of the standard-cell instances        9,067
+8% of the standard-cell instances        9,183
 =======================================  ============
 
 10.2 Margins
 ------------
 
 The plan held three margins in the frozen design for the ECO. None of the
-timing margins was held, as the table shows for H1k (whole sign-off at
-commit a7e0245 and the project's own checks).
+timing margins was held, as the table shows for R3 (whole sign-off from
+commit d507ced and the project's own checks).
 
 =================================  ===========  ==============================
-Margin                             Planned      Measured on H1k
+Margin                             Planned      Measured on R3
 =================================  ===========  ==============================
-setup slack on ``pix_clk`` at ss   0.4 ns       +0.047 ns
-clock insertion delay at ss        0.3 ns       0.130 ns (3.370 ns)
-clock skew at ss                   none         0.007 ns (0.593 ns)
-cell area to 45.5% utilization     53,600 um2   67,150 um2 (44.79%)
+setup slack on ``pix_clk`` at ss   0.4 ns       +0.004 ns
+clock insertion delay at ss        0.3 ns       0.227 ns (3.273 ns)
+clock skew at ss                   none         0.096 ns (0.504 ns)
+cell area to 45.5% utilization     53,600 um2   55,060 um2 (44.92%)
 =================================  ===========  ==============================
 
 The setup slack is taken by the port paths from ``in_valid`` and
-``in_frame_start`` through the active-copy load into the enables of about
-seventy degamma clock-gate clones across the band, inside the 4 ns that the
-pin budget leaves. The skew rests on the useful skew of the routed repair,
-which delays the registers behind a late gate without a bound on how late
-they come. The ECO therefore repairs setup and the pixel tree with the new
+``in_frame_start`` through the active-copy load into the enables of the
+degamma clock-gate clones across the band, inside the 4 ns that the pin
+budget leaves. On R3, 321 of these enables have less than 0.5 ns. The skew
+rests on the useful skew of the routed repair, which delays the registers
+behind a late gate up to a ceiling of the earliest sink plus 0.52 ns. The
+ECO therefore repairs setup and the pixel tree with the new
 RC and bounds the latest and earliest clock pins itself.
 
 10.3 Next revision
