@@ -45,7 +45,7 @@ Closed:
 - Stage 6_7_last (`make last-mend`, runs/README.rst, section 30): on R2 it moved the synchronizer's first stage off the lockup latch, after which sign-off's crossings check passes, and put diodes beside the last antenna pin, after which its antenna check passes. On R3 it made the same swap, and the two closing rounds after it found nothing to mend.
 - The routed repair in four stages (runs/README.rst, sections 25 to 27): the first round (`make route-repair`: diodes, repair of slew, capacitance and setup with the SDC read after the extracted parasitics, useful skew on the late clock gates, hold repair, one antenna round); the second round (`make mend`: extraction, mending of the pins that the first round's new nets break, antenna buffers and rounds); the diode fix (`make antenna-fix`: diodes beside the last pins that break an antenna rule); the third round (`make mend-again`: the mending again on the diode fix's wires).
 - Bounds on the useful skew (commits a8267f8 and 59085bc, runs/README.rst, section 31): the routed repair's skew step keeps each gate's registers under the earliest pix_clk sink plus 0.52 ns (the specification's 0.6 ns less 0.08 ns), each mending round takes useful-skew buffers off gates whose registers pass the earliest sink plus 0.57 ns, and two closing rounds (`make close`, `close-again`) extract and mend after the last mends. On R3 the skew step put 36 buffers on 36 gates and refused two, and the sinks spanned 0.504 ns at ss to GDS (R2: 0.621 ns).
-- The hand-off views of H1k by the steps of `make handoff` (2 threads): a timing model at each corner in a session of its own, the SDC of both modes, the LEF abstract (232 pins in the team's order), the netlist (33 ports in order), GDS and SPEF per corner.
+- The hand-off views of R3 by the recipe of `make handoff-views`, run in R3's own checkout at commit 59085bc at 4 threads in 10 minutes: a timing model at each corner in a session of its own, the SDC of both modes with values resolved, the LEF abstract (232 pins in the team's order), the netlist (33 ports in order), GDS and SPEF per corner. The recipe's commands ran by hand there, outside make, because make's content stamps name the build folder. H1k's views were written the same way before.
 - The kit update by script at build time (`make eco-kit`, scripts/kit_update.py): the don't-use list found by pattern in the kit's Liberty (13 cells), the flow's layer RC and the three corners' extraction rules with met1 to met3 capacitance raised by 10%. `make eco-kit-test` shows a met2 wire at 1.1000 times its capacitance and a met4 wire at 1.0000 in every corner, and stops on rules that lack a layer; CI runs it.
 - Own checks added: SRAM address and mask pin slew at every corner (`make check-sram-slew`, part of `make checks`), banned instances (`make check-banned`), the ECO's change count against the frozen layout (`make check-eco-changes`, scripts/eco_changes.py) and the port buffers with their slack (scripts/port_paths.tcl). Each fails on its bad input in tests/cases/.
 - Writes to gain tile (0, 0) around a frame start: the interface specification, sections 10.5 and 11, gives the outcome and the host rule, and the `frame_start` run asserts it (doc/design_review.rst, F6).
